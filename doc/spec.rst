@@ -1,0 +1,418 @@
+STAP receiver specification
+===========================
+
+The ``stap`` block is a four-link space-time adaptive ranging receiver in IHP
+SG13G2. Seven array elements are sampled every 48 cycles of a 144 MHz core
+clock. Each element feeds a three-deep tap line, which gives a 21-entry
+snapshot vector. Two beamformer lanes form one output sample per link per
+sample period from 21 complex weights, and each link's correlator wipes off
+carrier, despreads the code and accumulates early, prompt and late products.
+A weight engine runs a recursive least-squares (RLS) update of each link's
+inverse covariance and weights in turn, so every link gets new weights every
+4,608 cycles. Firmware reaches the block through a 32-bit AHB-Lite slave on an
+asynchronous 48 MHz fabric clock.
+
+This document is the plan of the block: function, number formats, schedules,
+clocks, resets, modes, floorplan, power grid and timing budgets. The ports and
+registers are given in :doc:`interface`. The reference model in
+``model/stap_model.py`` implements every formula given here bit for bit.
+
+Block parameters
+----------------
+
+=====================  =========  ==================================================
+Parameter              Value      Meaning
+=====================  =========  ==================================================
+``LANES``              2          beamformer lanes (1 or 2 are legal)
+sample period          48 cycles  96 / ``LANES`` cycles of ``core_clk``
+links                  4          beams, correlators and RLS problems
+elements               7          array inputs, 8-bit I and Q each
+taps                   21         3 per element
+adaptation slot        1,152      cycles given to one link's RLS update
+adaptation interval    4,608      cycles between two updates of one link
+=====================  =========  ==================================================
+
+Only ``LANES = 2`` keeps up with a sample every 48 cycles.
+
+Data flow
+---------
+
+A sample enters at the west edge, is registered, and shifts the tap line. The
+lanes read one 64-bit weight word per cycle from the active weight RAM and
+apply it to one tap of two links at once. After 42 words all four link
+outputs are complete. ``bf_align`` holds them and releases them to the four
+correlators in one fixed cycle. Each correlator multiplies its beam output by
+its carrier replica and by the early, prompt and late code chips that it reads
+from its code RAM, and accumulates the products until the code wraps.
+
+The weight engine visits the links in turn. For link *l* it takes a snapshot
+of the tap line together with that link's reference sample, reads the link's
+inverse covariance from one RAM of the link's ping-pong pair, writes the
+updated matrix to the other RAM, and writes new weights to the shadow weight
+RAM. The weight RAMs then swap at a sample boundary, and the engine copies the
+new weights into the RAM that has become the shadow.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``a >>> s`` is an arithmetic shift right
+(rounding towards minus infinity). Two helpers are used throughout:
+
+* ``rnd(v, s) = (v + 2^(s-1)) >>> s``, rounding half up, for ``s >= 1``;
+* ``satN(v)`` clamps ``v`` to ``[-2^(N-1), 2^(N-1) - 1]``. Where a clamp
+  changes a value, the sticky saturation bit of the unit is set.
+
+A complex value ``a = aI + j aQ`` is stored with the real (I) part in the low
+half of its field. Products of complex numbers are formed exactly and rounded
+only where a formula says so:
+
+* ``a * b = (aI bI - aQ bQ) + j (aI bQ + aQ bI)``
+* ``conj(a) * b = (aI bI + aQ bQ) + j (aI bQ - aQ bI)``
+
+=====================  ======  ==========================  ===========================
+Quantity               Bits    Scale (value of 1 LSB)      Notes
+=====================  ======  ==========================  ===========================
+sample ``x``           8 + 8   1 / 128                     I and Q, from the port
+weight ``w``           16 + 16 2^-14                       unit weight is 16,384
+beam output ``y``      16 + 16 2^-13                       to the correlator
+reference ``d``        16 + 16 2^-13                       same scale as ``y``
+inverse covariance P   24 + 24 2^-22                       stored, upper triangle
+P at the multiplier    18 + 18 2^-16                       ``sat18(rnd(P, 6))``
+``u``, ``k``, ``e``    18 + 18 2^-16                       engine vectors
+reciprocal ``r``       18      see below                   unsigned value in 18 bits
+=====================  ======  ==========================  ===========================
+
+Sample input and tap line
+-------------------------
+
+``sample_data`` holds element *e* (0 to 6) with I in bits ``16e+7..16e`` and Q
+in bits ``16e+15..16e+8``. Edge 0 is the rising edge of ``core_clk`` at which
+``sample_valid`` is sampled high. The input register loads at edge 0 and the
+tap line shifts at edge 1::
+
+    tap[e][2] <= tap[e][1];  tap[e][1] <= tap[e][0];  tap[e][0] <= sample e
+
+Tap index ``k = 3e + t`` names ``tap[e][t]``, so ``x_k`` is the sample of
+element ``k / 3`` delayed by ``k mod 3`` sample periods. The tap line is
+cleared by the core reset.
+
+A sample is accepted when ``sample_valid`` is high and at least one sample
+period (48 cycles) has passed since the last accepted sample, counting edge to
+edge. A sample that comes earlier is dropped: it does not enter the tap line,
+``OVERRUN_COUNT`` increments (saturating at 65,535) and the sticky ``overrun``
+bit of ``STATUS`` is set. The first sample after a core reset is always
+accepted.
+
+Beamformer
+----------
+
+For each link *l* and every accepted sample, the beamformer computes::
+
+    acc_l = sum over k of conj(w_lk) * x_k           (exact)
+    y_l   = sat16(acc_l >>> 8)                       (I and Q each)
+
+A clamp sets the sticky ``bf_sat`` bit. The weights are those of the active
+weight RAM at the time of the sample (see Weight RAMs below). While the
+start-up initialization runs (``STATUS.init_done = 0``) the lanes read no
+weights and every ``y_l`` is 0.
+
+Weight word ``21p + k`` (p = 0, 1 and k = 0 to 20) holds tap *k* of link *p*
+in bits 31..0 and of link *p + 2* in bits 63..32, each weight with I in the
+low 16 bits. Lane 0 takes the low half of every word (links 0 and 1) and lane
+1 the high half (links 2 and 3).
+
+Sample-period schedule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ============================================================
+Edge        Event
+==========  ============================================================
+0           ``sample_valid`` sampled, input register loaded
+1           tap line shifts, weight word 0 is addressed
+1 to 42     weight words 0 to 41 read from the active RAM
+3 to 47     weights captured, tap selected, multiply and accumulate
+50          the four correlators take their outputs (the take)
+==========  ============================================================
+
+The latency from the sample port to the correlators is exactly 50 cycles for
+every link and every weight set, against the allowed one sample period plus 8
+cycles (56).
+
+Correlator
+----------
+
+Each link has a 32-bit carrier phase ``theta``, a 32-bit code phase ``phi``
+and three complex 32-bit accumulators (early, prompt and late). The code
+phase holds a chip number in bits 31..19 and a fraction in bits 18..0.
+
+At the take of sample *n*, with ``theta`` and ``phi`` as they stand before the
+take:
+
+1. The carrier replica is ``c = C[i] + j S[i]``, ``i = theta[31:29]``, with
+   ``C = {2, 1, -1, -2, -2, -1, 1, 2}`` and ``S = {1, 2, 2, 1, -1, -2, -2, -1}``.
+2. The wiped-off sample is ``z = conj(c) * y_l`` (exact, 19 bits).
+3. With chip ``q = phi[31:19]`` and code length *N*, the prompt chip is chip
+   *q*. If ``phi[18] = 1`` the early chip is ``q + 1`` and the late chip is
+   *q*, otherwise the early chip is *q* and the late chip is ``q - 1``, both
+   modulo *N*. Chip *q* is bit ``q[4:0]`` of word ``q[12:5]`` of the link's
+   code RAM. A stored 0 is the chip value +1 and a stored 1 is -1.
+4. Each accumulator adds ``chip * z``. The accumulators are 32 bits wide and
+   wrap.
+5. The reference of the sample is ``d = A * chipP * c`` (I and Q each fit 16
+   bits), with ``A`` the link's 13-bit ``AMPLITUDE``.
+6. The phases advance: ``theta += CARRIER_RATE`` (modulo 2^32) and
+   ``phi += CODE_RATE``. If the chip number of the sum is *N* or more, *N* is
+   subtracted from it and the code wraps.
+7. When the code wraps at this take, the three accumulators including this
+   sample's products are copied to the dump registers, the accumulators are
+   cleared, ``DUMP_COUNT`` increments and the link's dump interrupt is raised.
+
+``CODE_RATE`` must be below *N* chips, and *N* must be 1 to 8,192. A code
+period of more than 16,384 samples can wrap the accumulators.
+
+A firmware write to ``CARRIER_PHASE`` or ``CODE_PHASE`` replaces the phase.
+Where it meets a take in the same cycle, the written value wins and the
+take's advance of that phase is lost.
+
+Epoch
+~~~~~
+
+``epoch`` is registered at the port (edge *t*) and again next to the
+correlators (edge *t + 1*). At edge *t + 2* every correlator copies ``phi``
+and ``theta`` to ``EPOCH_CODE_PHASE`` and ``EPOCH_CARRIER_PHASE``. The copies
+therefore include every take at edges up to *t + 1*. With the take at edge
+50 after ``sample_valid``, an epoch sampled at edge 49 or later sees the new
+phase, and one at edge 48 or earlier the old one. The latency is measured at
+the ports this way.
+
+Weight engine
+-------------
+
+Schedule
+~~~~~~~~
+
+A slot timer starts a slot every 1,152 cycles once the engine is idle, and
+the slots visit links 0, 1, 2 and 3 in turn. While ``CTRL.enable`` is 0 the
+timer is held, so the first slot starts in the cycle after firmware sets it.
+With a stream that starts within one sample period of that write and
+continues every 48 cycles, the snapshot of link *l*'s *k*-th update is
+sample ``24 (4k + l)``, counting the first sample after the write as sample
+0. A link whose bit in
+``CTRL.adapt`` is clear, or any link while ``CTRL.enable`` is clear, gets an
+idle slot. A slot runs these steps for link *l*:
+
+==================================================  ======================
+Step                                                Cycles (approximately)
+==================================================  ======================
+wait for the next accepted sample                   up to 48
+snapshot of the tap line (edges 1 to 48) and of     52
+the reference (after the take at edge 50)
+load x, d and the current weights                   30
+u = P x, 441 products, one row at a time            about 480
+alpha = x^H u                                       about 35
+reciprocal, overlapped with e = d - w^H x           about 35
+k = u r                                             about 35
+P update, 231 entries, one read and one write       about 245
+a cycle
+w update, written to the shadow weight RAM          about 35
+wait for the next accepted sample and swap          up to 48
+copy the new weights into the new shadow            about 25
+==================================================  ======================
+
+The engine must end its shadow write within 1,000 cycles of the snapshot
+sample's edge 0. The swap is made at the first accepted sample that comes at
+least 1,008 cycles (21 sample periods) after the snapshot sample and after
+the shadow write has ended. With samples every 48 cycles the new weights are
+therefore used from exactly 21 samples after the snapshot sample on, which
+makes the schedule independent of the engine's internal timing. The snapshot
+sample is the first accepted sample after the slot starts. ``SNAP_CYCLE`` holds the
+value of ``CYCLE`` between edges 0 and 1 of the snapshot sample, and
+``SWAP_CYCLE`` the value between edges 0 and 1 of the first sample that uses
+the new weights. The adaptation latency is ``SWAP_CYCLE - SNAP_CYCLE``, and the
+interval between two updates of one link is the difference of its successive
+``SNAP_CYCLE`` values, 4,608 cycles with samples every 48 cycles.
+
+Recursion
+~~~~~~~~~
+
+The inputs of an update of link *l* are the snapshot ``x_0 .. x_20``, the
+reference ``d``, the link's current weights ``w_0 .. w_20`` and its inverse
+covariance ``P``. Only entries ``P_ij`` with ``i <= j`` are stored. Where a
+formula needs ``P_ij`` with ``i > j`` it uses ``conj(P_ji)``, negating the
+stored 24-bit imaginary part before any rounding or clamping (``rnd(-v)``
+and ``-rnd(v)`` differ when the discarded bits are exactly one half). Lambda is
+``1 - 2^-m`` with ``m = CTRL.m``. The steps, in order:
+
+1. ``u_i = sat18(rnd(sum over j of p_ij * x_j, 7))`` with
+   ``p_ij = sat18(rnd(P_ij, 6))`` for each part.
+2. ``alpha = sum over i of (x_iI u_iI + x_iQ u_iQ)`` (exact).
+3. ``den = alpha + 2^23 - 2^(23-m)``. If ``den < 2^22`` it is set to
+   ``2^22`` and the link's sticky ``sat`` bit is set.
+4. ``r = min(floor(2^39 / den), 2^17 - 1)``.
+5. ``e = sat18(rnd(d * 2^8 - sum over k of conj(w_k) * x_k, 5))``.
+6. ``k_i = sat18(rnd(u_i * r, 16))`` for each part.
+7. For every stored entry, ``i <= j``, in row order:
+   ``t = P_ij - rnd(k_i * conj(u_j), 10)`` (each part, exact before the
+   shift). If the link's ``hold`` flag is clear,
+   ``P'_ij = sat24(t + (t >>> m) + (t >>> 2m))``, else ``P'_ij = sat24(t)``.
+   On the diagonal the imaginary part is written as 0.
+8. ``w'_k = sat16(w_k + rnd(k_k * conj(e), 18))``.
+
+The ``hold`` flag of a link is set after an update in which the largest real
+part of the new diagonal reaches ``2^22`` (half of full scale) and is cleared
+after one in which it does not. It stops the division by lambda, so that on
+weak or muted input P does not grow into saturation, where separately clamped
+entries would no longer form a positive definite matrix.
+
+The stored P word holds the real part in bits 23..0 and the imaginary part in
+bits 47..24. Entry ``(i, j)`` with ``i <= j`` is at address
+``21 i - i (i - 1) / 2 + (j - i)``, 0 to 230.
+
+Start-up initialization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After every core reset, and when firmware writes ``CTRL.restart``, the engine
+abandons any update in progress and initializes:
+
+* every pair's read role points to RAM ``a``, and RAM ``a`` of each pair is
+  written with ``P = P_INIT * I`` (real diagonal, all else 0);
+* both weight RAMs get ``w_lk = W_START`` for ``k = W_START_TAP`` and 0 for
+  every other tap, for every link;
+* the ``hold`` flags clear, and the slot sequence restarts at link 0.
+
+``STATUS.init_done`` is 0 while this runs and 1 after. ``P_INIT`` is a
+signed 24-bit value, and the reset value 0x400000 (1.0) gives a loading that
+one snapshot can overcome. ``P_INIT``, ``W_START`` and ``W_START_TAP`` take
+effect at the next initialization, so firmware writes them and then
+``CTRL.restart``. It takes about 250
+cycles. The first slot starts once it is done.
+
+Weight RAMs
+~~~~~~~~~~~
+
+The active RAM is read by the lanes. The shadow RAM is written by the engine
+and read by firmware, with the engine first. At a swap the RAMs exchange
+roles at the first accepted sample after the engine's shadow write ends,
+before that sample's first weight read. The engine then copies link *l*'s new
+weights into the new shadow, so that both RAMs agree again.
+
+``UPDATE_COUNT`` of link *l* increments when the engine starts writing the
+shadow and again when the copy after the swap ends. It is odd while the
+shadow is changing. Firmware that reads the count before and after a sweep of
+the shadow weights, and gets the same even value both times, has read one
+consistent weight set.
+
+Snapshot RAMs
+~~~~~~~~~~~~~
+
+The two snapshot RAMs alternate from slot to slot. Words 0 to 5 hold taps
+``4j`` to ``4j + 3`` of word *j*, tap ``4j + t`` in bits ``16t+15..16t`` (I
+in the low byte). Word 6 holds ``d`` (I in bits 15..0, Q in bits 31..16) and
+the link number in bits 33..32.
+
+Memories
+--------
+
+===================================  =====  ==============================================
+Macro                                Count  Use
+===================================  =====  ==============================================
+``RM_IHPSG13_1P_256x48_c2_bm_bist``  8      inverse covariance, pairs ``a``/``b`` per link
+``RM_IHPSG13_1P_256x32_c2_bm_bist``  4      code chips, 8,192 per link
+``RM_IHPSG13_1P_256x64_c2_bm_bist``  2      snapshots, ping-pong
+``RM_IHPSG13_1P_64x64_c2_bm_bist``   2      weights, active and shadow
+===================================  =====  ==============================================
+
+Each macro sits in a ``sram_*`` wrapper. The wrapper registers the address,
+data, mask and enables next to the macro in flip-flops without reset, and
+captures ``A_DOUT`` in a register at the pins. A request presented at edge
+*t* is registered at edge *t + 1*, the macro acts at edge *t + 2*, and the
+data is captured at edge *t + 3*. The flip-flops have no reset so that an
+asynchronous core reset changes no RAM input except at a clock edge, where
+the RAM's hold window is met. A core reset therefore leaves the contents of
+every RAM intact. ``A_DLY`` is tied high. In ``test_mode`` every ``A_MEN`` is
+held low.
+
+Clocks, resets and modes
+------------------------
+
+==================  ===================================================================
+Name                Value
+==================  ===================================================================
+``core_clk``        6.944 ns (144 MHz) in ``func`` and ``mbist``, 40 ns in ``shift``
+``fabric_clk``      20.833 ns (48 MHz) in ``func`` and ``mbist``, 40 ns in ``shift``
+``core_rst_n``      active low, asserted asynchronously, released by two flip-flops
+``fabric_rst_n``    as ``core_rst_n``, in the fabric domain
+==================  ===================================================================
+
+The clocks are asynchronous to each other. ``test_mode`` and ``mbist_mode``
+are static and change only while both resets are asserted. ``scan_en``
+switches between shift and capture and is timed.
+
+=========  ==============  =============  ================
+Mode       ``test_mode``   ``scan_en``    ``mbist_mode``
+=========  ==============  =============  ================
+``func``   0               0              0
+``shift``  1               free           0
+``mbist``  0               0              1
+=========  ==============  =============  ================
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB slave's state machine and outputs are reset by ``fabric_rst_n``
+alone. Each reset reaches the other domain as a ready level through a
+two-stage synchronizer, asserted and released on the receiving clock. The
+request and acknowledge toggles of the bridge cross through three stages, one
+more than the ready level from the same side, so that a toggle cleared by a
+reset always arrives after that side's ready level has fallen. A side acts on
+a toggle change only while the other side's ready level is high, and takes
+the toggle's current value as its reference when that level rises.
+
+* A core reset alone clears the core domain: tap line, lanes, correlators,
+  engine, register file and BIST controller. RAM contents are kept, and the
+  engine initializes P and the weights again. While the core is not ready the
+  slave ends a transfer that waits for its acknowledge, and answers every new
+  transfer, with the two-cycle ERROR response, and nothing is written.
+* A fabric reset alone clears the slave and its outputs (``hreadyout`` high,
+  ``hresp`` OKAY, ``irq`` low). The core keeps running. A core-side access
+  that was started before the fabric reset completes, and its
+  acknowledgement is dropped.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset must last until the other domain has seen its ready level fall and
+the toggles have settled: three stages of the other clock, one for the
+synchronizer's uncertainty and margin. ``core_rst_n`` must be low for at
+least 4 ``fabric_clk`` periods (83.3 ns). ``fabric_rst_n`` must be low for at
+least 4 ``core_clk`` periods (27.8 ns). Both cover their own domain's
+release, which needs only the asynchronous assertion.
+
+Memory BIST
+-----------
+
+In ``mbist`` mode the BIST controller runs March C- once after the core
+reset is released, at speed on ``core_clk``, with the functional sequencers
+idle. The RAMs are tested in four groups of four: covariance links 0 and 1,
+covariance links 2 and 3, the code RAMs, and the snapshot and weight RAMs.
+Each group runs with a solid and a checkerboard background::
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+``mbist_done`` rises when all groups are done, and ``mbist_fail`` with it if
+any read differed. ``MBIST_STATUS`` gives a fail bit for each RAM. RAM
+numbers are: covariance ``2l`` (``a``) and ``2l + 1`` (``b``) for link *l*,
+code RAM 8 to 11, snapshot 12 and 13, weights 14 and 15. After the test the
+RAMs hold test patterns, so a core reset in ``func`` mode, which
+initializes P and the weights, must follow.
+
+Test
+----
+
+Full scan uses ``sg13g2_sdfrbpq_1`` flip-flops, swapped in after the
+floorplan and stitched by location after global placement into eight
+chains: seven on ``core_clk`` of equal length and one on ``fabric_clk``. No
+chain ends on the first stage of a synchronizer. Clock gates are
+``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with ``SCE`` on
+``scan_en``. In ``test_mode`` the reset synchronizers are bypassed and the
+RAMs are disabled.

@@ -1,0 +1,20 @@
+# Tool commands
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+
+# Synthesis reads its settings from SYNTH_DIR, SYNTH_SDC, RTL_FILES and THREADS
+SYNTHESIS = $(GATESYN) tools/synth.tcl
+
+# Layout runs one stage script and exits
+LAYOUT = $(LAYPNR) -threads $(THREADS) -exit
+
+# Equivalence: $(1) is the proof folder, with its inputs in $(1)/in
+define prove_equivalence
+	@$(GATESYN) ref --top stap $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/reference.log 2>&1
+	@sed -e 's|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),"$(lib)",)|; s|,\]|]|' \
+	  -e 's|@THREADS@|$(THREADS)|; s|@WALL@|$(EQUIVALENCE_WALL)|' tools/eqcheck.yaml > $(1)/job.yaml
+	@cd $(1) && $(EQCHECK) --config job.yaml > proof.log 2>&1
+endef

@@ -1,0 +1,131 @@
+# STAP clocks and port budgets
+
+# Clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
+set_clock_uncertainty -setup $fabric_setup_uncertainty [get_clocks fabric_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk fabric_clk}]
+
+# Mode pins
+# Case analysis: test_mode and mbist_mode change only while both resets are
+# asserted, so each mode holds them constant. scan_en is held low outside
+# shift, where it is timed instead. The layout mode holds none of them.
+switch $mode {
+  func {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports mbist_mode]
+  }
+  shift {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports mbist_mode]
+  }
+  mbist {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 1 [get_ports mbist_mode]
+  }
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.010 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+
+# Samples from the decimator at the west edge
+set sample_ports [get_ports {sample_valid sample_data[*]}]
+set_input_delay {*}$core_outside -max 2.8 $sample_ports
+set_input_delay {*}$core_outside -min 0.0 $sample_ports
+
+# Epoch from the timebase across the die
+set_input_delay {*}$core_outside -max 3.8 [get_ports epoch]
+set_input_delay {*}$core_outside -min 0.0 [get_ports epoch]
+
+# AHB-Lite slave
+set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay {*}$fabric_outside -max 10.0 $ahb_inputs
+set_input_delay {*}$fabric_outside -min 0.0 $ahb_inputs
+set_output_delay {*}$fabric_outside -max 10.0 $ahb_outputs
+set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
+
+# Interrupt
+set_output_delay {*}$fabric_outside -max 10.0 [get_ports irq]
+set_output_delay {*}$fabric_outside -min 0.0 [get_ports irq]
+
+# Memory BIST status
+# The chip's test controller polls mbist_done and mbist_fail as levels after
+# the test has run, so half the functional core period (3.472 ns) outside the
+# block is ample in every mode.
+set bist_outputs [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$core_outside -max 3.472 $bist_outputs
+set_output_delay {*}$core_outside -min 0.0 $bist_outputs
+
+# Mode inputs
+# test_mode and mbist_mode are static, and scan_en is held outside shift, so
+# these delays only give every input a clock.
+set mode_inputs [get_ports {test_mode mbist_mode}]
+set_input_delay {*}$core_outside -max 10.0 $mode_inputs
+set_input_delay {*}$core_outside -min 0.0 $mode_inputs
+
+# Scan ports
+# Outside shift the scan ports carry nothing that the chip uses, so they get a
+# quarter of the functional core period (1.736 ns) there. Their paths stay
+# timed without a false path.
+if {$mode eq "shift"} {
+  set scan_budget 10.0
+} else {
+  set scan_budget 1.736
+}
+
+# Scan enable, timed in shift for both shift and capture
+set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max $scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0.0 -add_delay [get_ports scan_en]
+
+# Scan chains, seven on core_clk and the last on fabric_clk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_input_delay {*}$fabric_outside -max $scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric_outside -max $scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[7]}]
+
+# Resets
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+set_input_delay {*}$fabric_outside 0.0 [get_ports fabric_rst_n]
+
+# Asynchronous reset inputs: assertion is asynchronous and release passes a
+# two-stage synchronizer, so each port is bounded to one period of its own
+# clock and has no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fabric_rst_n]
+set_false_path -hold -from [get_ports fabric_rst_n]
+
+# Clock crossings
+# Every path between the clocks ends in a synchronizer or in a word that is
+# held until a synchronized toggle reports it, so each direction is bounded
+# to one core period, the shorter one, and has no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written,
+by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. A second pass added cases R2-1
+to R2-3. Every finding below was fixed in the plan, and the specification
+carries the fix. The last column names the test run (``stap_tb`` with its
+plusargs), the flow stage or the script that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A core reset during an AHB read that waits for its acknowledgement
+       reset the slave too, so the read ended OKAY with reset data and later
+       writes were lost with OKAY.
+     - serious
+     - The slave is reset by ``fabric_rst_n`` alone. The core reset reaches
+       it as a synchronized ready level, and a waiting or new transfer ends
+       with the two-cycle ERROR while the core is not ready.
+     - ``+test=resets``: core reset alone in each phase of a read and a
+       write, then an access in the first cycle after release
+   * - DR-2
+     - An asynchronous fabric reset just before a core edge cleared the
+       core's strobe, address and data at once, so a register or code RAM
+       write could go wrong.
+     - serious
+     - Each reset reaches the other domain only through a two-stage
+       synchronizer on the receiving clock and gates the strobes leaving its
+       side. Minimum lengths follow from the depths.
+     - ``+test=resets``: each reset alone and both together, at the minimum
+       length, in each cycle of a transfer, from random traffic
+   * - DR-3
+     - With every mode pin changed only in reset, scan capture was
+       impossible, and ``scan_en`` was never timed.
+     - serious
+     - Only ``test_mode`` and ``mbist_mode`` are static. ``scan_en`` is a
+       timed input, free in ``shift`` with a 10 ns budget.
+     - ``shift`` mode timing in sign-off; the scan shift simulation on the
+       final netlist
+   * - DR-4
+     - After BIST or a core reset the covariance RAMs held patterns or stale
+       data, so P = 0 and no link ever adapted.
+     - serious
+     - After every core reset and on ``CTRL.restart`` the engine writes
+       P = ``P_INIT`` I and the start weights, and reports ``init_done``.
+     - ``+test=mbist`` (a ``func`` run after BIST);
+       ``+test=update_reset`` (a core reset during an update)
+   * - DR-5
+     - The snapshot took the reference at the tap shift, when the carrier
+       phase still belonged to the previous sample.
+     - serious
+     - The reference of the same sample is written as the last snapshot
+       word after the take at edge 50.
+     - ``+test=workload``: the weights after each update against the model,
+       which uses the reference of the snapshot sample
+   * - DR-6
+     - One covariance entry per cycle was impossible with a programmable
+       lambda and 24-bit operands.
+     - serious
+     - Lambda = 1 - 2^-m as a shift-and-add in the write path, and P
+       rounded to 18 bits at the multiplier.
+     - ``+test=workload`` prints ``adapt_latency_cycles``; the weights are
+       compared with the model after every update
+   * - DR-7
+     - March C- on all RAMs at once would draw about five times the
+       workload's RAM power.
+     - serious
+     - BIST runs in four groups of four with the sequencers idle.
+     - ``+test=mbist``; the power of the ``mbist`` run against the
+       workload's
+   * - DR-8
+     - Antenna repair came after fill had taken every free site.
+     - serious
+     - Spares after global placement, decap before detailed routing,
+       antenna repair after global and detailed routing, fill last.
+     - the flow's stage order
+   * - DR-9
+     - The first floorplan crossed seven macros on one vertical line and
+       fitted only at 85% local density. The outline arithmetic gave 49%.
+     - serious
+     - A west column, an engine column, a covariance column and a logic
+       region under the keep-out. The outline is sized from the area after
+       the scan swap.
+     - ``scripts/check_floorplan.py`` on the placed design
+   * - DR-10
+     - At ``LANES = 1`` a sample 48 cycles after the previous one passed the
+       drop rule and corrupted a pass.
+     - minor
+     - The drop threshold is the sample period, 96 / ``LANES``.
+     - ``+test=overrun``
+   * - DR-11
+     - Firmware reading the shadow weights during an update reads a set
+       that is not in use.
+     - minor
+     - ``UPDATE_COUNT`` is odd while the shadow changes.
+     - ``+test=sweep``
+   * - DR-12
+     - The RAM hold times were taken at the smallest clock slew.
+     - minor
+     - Hold is repaired at the tree's real slew, which is kept low at the
+       macro clock pins.
+     - hold at the slow and fast corners in sign-off
+   * - DR-13
+     - ``core_clk`` entered under a code RAM.
+     - minor
+     - The engine column reaches the south edge, and ``core_clk`` enters
+       there.
+     - ``scripts/check_floorplan.py`` (pin sides)
+   * - DR-14
+     - The 64x64 weight RAMs' ``VDDARRAY`` band on Metal4 is only 19 um
+       tall, so a coarse Metal5 grid could miss it.
+     - minor
+     - Metal5 straps are aligned to each macro row's supply bands, and
+       ``VDDARRAY`` joins ``VDD``.
+     - the grid check of the early sign-off run in CI
+   * - DR-15
+     - The lane estimate ignored that the kit has no adder cells, and the
+       hold-repair delay cells were missing from the area.
+     - minor
+     - The estimate was raised, and the delay cells count in the outline.
+     - the cell count by unit at synthesis; ``scripts/check_floorplan.py``
+   * - R2-1
+     - A bridge toggle cleared by a reset could reach the other side one
+       cycle before the ready level fell, and look like a request or an
+       acknowledgement.
+     - serious
+     - Toggles cross through three stages, one more than the ready level,
+       and a side acts on a toggle only while the other side is ready.
+     - ``+test=resets``; the crossing check in sign-off
+   * - R2-2
+     - On muted input P grows by 1/lambda every update until its entries
+       saturate separately and the matrix is no longer positive definite.
+     - serious
+     - A link whose largest diagonal reached half of full scale skips the
+       division by lambda in its next update.
+     - ``model/test_model.py`` (the hold rule); ``+test=workload``, where
+       the rule acts after the seventh update
+   * - R2-3
+     - An asynchronous core reset cleared the flip-flops that drive a code
+       RAM's address and enable inside the RAM's hold window, which can
+       disturb stored chips that nothing reloads.
+     - serious
+     - The flip-flops at every RAM input have no reset, so a reset changes
+       a RAM input only at a clock edge. The RAMs keep their contents.
+     - ``+test=resets`` reads the code RAMs back after each core reset

@@ -1,0 +1,82 @@
+# STAP flow settings
+
+# Kit and run
+set build_dir $::env(BUILD_DIR)
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set slow_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+  lappend slow_libs $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+set modes {func shift mbist}
+set main_sdc constraints/stap_flow.sdc
+
+# Floorplan: outline
+set aspect_ratio 1.5
+set target_utilization 0.52
+set macro_halo 10.0
+set keepout_share 0.25
+set keepout_row_margin 7.56
+set scan_flop sg13g2_sdfrbpq_1
+set plain_flop sg13g2_dfrbpq_1
+set hold_cell sg13g2_dlygate4sd3_1
+set hold_repair_bits 600
+set hold_cells_per_bit 1.5
+
+# Die steps of 12 by 8 um keep the ratio exact and every supply pin on grid
+set die_step_x 12.0
+set die_step_y 8.0
+
+# Core margins on the site and track grids keep the edge rails inside the die
+set core_margin_x 1.92
+set core_margin_y 1.68
+
+# Floorplan: regions. Channels are sized from the registers of the units that
+# sit in them, scaled by the design's ratio of all cell area to register area.
+set region_density 0.60
+set least_channel 40.0
+set edge_margin 20.0
+set weight_channel_units {u_sample_in. u_tap_line. gen_lane u_bf_align. u_bf_schedule. u_weight_store.}
+set snapshot_channel_units {u_snapshot.}
+set code_channel_units {u_code_ram.}
+set covariance_channel_units {u_cov_pair}
+
+# Floorplan: tracks on the cells' own grid, layers and pins
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal3-TopMetal1
+set pin_layer_south Metal2
+set pin_layer_west Metal3
+
+# Power grid
+set rail_width 0.44
+set strap_width_top 6.0
+set straps_between_taps 5
+set macro_strap_width 3.0
+set macro_strap_pitch 18.0
+set macro_strap_offset 14.0
+set supply_taps {{0.10 0.25} {0.50 0.25} {0.90 0.25} {0.30 0.75} {0.70 0.75}}
+
+# Placement
+set place_density 0.62
+set tie_cells {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2
+}
+
+# Scan
+set core_chains 7
+set scan_enable_port scan_en
+set scan_band 20.0

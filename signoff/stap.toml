@@ -1,0 +1,105 @@
+include = "signoff/stap.limits.toml"
+design = "design.json"
+patience = 3
+
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[files]
+synth = "build/stap/synth/stap.v"
+def = "build/stap/final/stap.def"
+gds = "build/stap/final/stap.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stap_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stap_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/stap_mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after the floorplan"
+
+# Ports and modes that the limits leave open
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 1.736]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 1.736]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "mbist_*"
+output_ns = [0.0, 3.472]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "sample_*"
+modes = ["shift"]
+input_ns = [0.0, 2.8]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "epoch"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "h*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# The grid is fed only at its ten TopMetal1 block pins, which stand where the
+# chip's TopMetal2 straps tap the block.
+[power]
+mode = "func"

@@ -49,10 +49,13 @@ with ``hreadyout`` high) and changes nothing. ``haddr[1:0]`` are ignored.
 A write to a read-only or unused address is ignored, and a read of an unused
 address returns 0, both with OKAY.
 
-While the core is not ready (in reset, or within the two ``fabric_clk``
-cycles after its ready level rises) every transfer ends with ERROR. A
-transfer that waits for its acknowledgement when the core reset arrives
-ends with ERROR, and its write may or may not have been done.
+While the core is not ready every transfer ends with ERROR. The slave sees
+the core ready again at the fourth ``fabric_clk`` edge after ``core_rst_n``
+rises, so a transfer whose address phase ends at the first to third edge
+gets ERROR and one at the fourth or later is taken. A transfer that waits
+for its acknowledgement when the core reset arrives ends with ERROR and
+writes nothing, unless the core had already acknowledged it, in which case
+it ends OKAY with valid read data or a completed write.
 
 Address map
 -----------
@@ -148,15 +151,27 @@ Register write during an update                ``CTRL.m``, ``P_INIT``, ``W_START
                                                or initialization, so a write takes effect at the
                                                next one.
 Write of a phase in the cycle of a take        The written value wins; the take's advance is lost.
+                                               The take still accumulates, and its wrap is decided
+                                               from the old phase.
+Write of ``CODE_PHASE``, a code word or        The new chips are fetched within 9 cycles. A write
+``CODE_LENGTH`` within 9 cycles before a take  that lands 9 cycles or less before a take acts after
+                                               it: the take uses the old chips and length.
+``CODE_PHASE`` written with a chip number of   Not allowed. The early and late chips subtract N at
+N or more                                      most once, so such a phase gives wrong chips.
+Code RAM or weight window access in            Acknowledged without touching the RAM; read data is
+``mbist`` mode                                 undefined.
 A sticky bit set by hardware in the cycle      The bit stays set.
 that firmware clears it
 A sample during a core reset                   Ignored. The first sample after the reset is
                                                accepted.
 A sample during the start-up initialization    Accepted into the tap line; its beam outputs are 0.
 A transfer during a core reset, or in the      ERROR, nothing written.
-first cycle after the core reset ends
+first three cycles after the core reset ends
 A transfer during a fabric reset               Not seen: the slave is in reset and holds
                                                ``hreadyout`` high.
-A transfer in the first two cycles after the   ERROR, because the slave has not yet seen the
-fabric reset ends                              core's ready level again.
+A transfer at the first or second              Not seen: the slave's own reset synchronizer
+``fabric_clk`` edge after ``fabric_rst_n``     still holds it, ``hreadyout`` stays high.
+rises
+A transfer at the third or fourth edge after   ERROR, because the slave has not yet seen the
+``fabric_rst_n`` rises                         core's ready level again. OKAY from the fifth.
 =============================================  =====================================================

@@ -69,18 +69,18 @@ only where a formula says so:
 * ``a * b = (aI bI - aQ bQ) + j (aI bQ + aQ bI)``
 * ``conj(a) * b = (aI bI + aQ bQ) + j (aI bQ - aQ bI)``
 
-=====================  ======  ==========================  ===========================
-Quantity               Bits    Scale (value of 1 LSB)      Notes
-=====================  ======  ==========================  ===========================
-sample ``x``           8 + 8   1 / 128                     I and Q, from the port
-weight ``w``           16 + 16 2^-14                       unit weight is 16,384
-beam output ``y``      16 + 16 2^-13                       to the correlator
-reference ``d``        16 + 16 2^-13                       same scale as ``y``
-inverse covariance P   24 + 24 2^-22                       stored, upper triangle
-P at the multiplier    18 + 18 2^-16                       ``sat18(rnd(P, 6))``
-``u``, ``k``, ``e``    18 + 18 2^-16                       engine vectors
-reciprocal ``r``       18      see below                   unsigned value in 18 bits
-=====================  ======  ==========================  ===========================
+=====================  =======  ======================  ============================
+Quantity               Bits     Scale of 1 LSB          Notes
+=====================  =======  ======================  ============================
+sample ``x``           8 + 8    1 / 128                 I and Q, from the port
+weight ``w``           16 + 16  2^-14                   unit weight is 16,384
+beam output ``y``      16 + 16  2^-13                   to the correlator
+reference ``d``        16 + 16  2^-13                   same scale as ``y``
+inverse covariance P   24 + 24  2^-22                   stored, upper triangle
+P at the multiplier    18 + 18  2^-16                   ``sat18(rnd(P, 6))``
+``u``, ``k``, ``e``    18 + 18  2^-16                   engine vectors
+reciprocal ``r``       18       see below               unsigned value in 18 bits
+=====================  =======  ======================  ============================
 
 Sample input and tap line
 -------------------------
@@ -114,7 +114,8 @@ For each link *l* and every accepted sample, the beamformer computes::
 A clamp sets the sticky ``bf_sat`` bit. The weights are those of the active
 weight RAM at the time of the sample (see Weight RAMs below). While the
 start-up initialization runs (``STATUS.init_done = 0``) the lanes read no
-weights and every ``y_l`` is 0.
+weights, and a sample whose weight reads (edges 1 to 42) overlap the
+initialization has every ``y_l`` equal to 0.
 
 Weight word ``21p + k`` (p = 0, 1 and k = 0 to 20) holds tap *k* of link *p*
 in bits 31..0 and of link *p + 2* in bits 63..32, each weight with I in the
@@ -130,7 +131,10 @@ Edge        Event
 0           ``sample_valid`` sampled, input register loaded
 1           tap line shifts, weight word 0 is addressed
 1 to 42     weight words 0 to 41 read from the active RAM
-3 to 47     weights captured, tap selected, multiply and accumulate
+5 to 46     weight word and selected tap at the lanes
+6 to 47     complex products registered
+7 to 48     accumulate, last link results captured at 48
+49          beam outputs registered
 50          the four correlators take their outputs (the take)
 ==========  ============================================================
 
@@ -361,7 +365,12 @@ Reset of one domain alone
 
 The AHB slave's state machine and outputs are reset by ``fabric_rst_n``
 alone. Each reset reaches the other domain as a ready level through a
-two-stage synchronizer, asserted and released on the receiving clock. The
+two-stage synchronizer, asserted and released on the receiving clock. Each
+side also holds its own toggle at 0 while the other side is not ready, so
+that a receiver whose synchronizer restarts from 0 after its own reset never
+sees a stale toggle as a new request or acknowledgement. The address, data
+and read-data registers of the bridge have no reset, so a reset on one side
+never changes a word that the other side samples. The
 request and acknowledge toggles of the bridge cross through three stages, one
 more than the ready level from the same side, so that a toggle cleared by a
 reset always arrives after that side's ready level has fallen. A side acts on

@@ -1,0 +1,38 @@
+// Configuration register on a gated clock
+
+module regfile_config #(
+  parameter int WIDTH = 32,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             load,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic enable;
+  logic gated_clk;
+
+  // Open the gate during reset
+  // A two-state simulator sees no falling reset edge at time zero, so the
+  // register must be clocked while rst_n is low to take its reset value.
+  assign enable = load || !rst_n;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(enable),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q <= RESET_VALUE;
+    end else begin
+      q <= d;
+    end
+  end
+
+endmodule

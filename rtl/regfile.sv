@@ -238,7 +238,7 @@ module regfile (
   // Hold engine start values
   regfile_config #(
     .WIDTH(24),
-    .RESET_VALUE(24'h010000)
+    .RESET_VALUE(24'h400000)
   ) u_p_init (
     .clk(clk),
     .rst_n(rst_n),

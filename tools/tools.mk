@@ -7,8 +7,10 @@ EQCHECK ?= eqcheck
 # Synthesis reads its settings from SYNTH_DIR, SYNTH_SDC, RTL_FILES and THREADS
 SYNTHESIS = $(GATESYN) tools/synth.tcl
 
-# Layout runs one stage script and exits
+# Layout runs one stage script and exits. Detailed routing may take more
+# threads than the other stages.
 LAYOUT = $(LAYPNR) -threads $(THREADS) -exit
+LAYOUT_ROUTE = $(LAYPNR) -threads $(ROUTE_THREADS) -exit
 
 # Equivalence: $(1) is the proof folder, with its inputs in $(1)/in
 define prove_equivalence

@@ -2,6 +2,7 @@
 
 BUILD ?= build/stap
 THREADS ?= 4
+ROUTE_THREADS ?= $(THREADS)
 EQUIVALENCE_WALL ?= 1800
 MODES := func shift mbist
 
@@ -20,6 +21,8 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
 .PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail \
+  spares cts decap route_global route_detail eco finish gds views signoff ci \
+  own-checks own-checks-bad check-layout check-spares check-decap check-clocks check-ir \
   flow-ci design-checks timing check-floorplan check-floorplan-bad equivalence picture FORCE
 
 synth: $(BUILD)/synth/stap.v
@@ -29,6 +32,15 @@ scan_swap: $(BUILD)/scan_swap.odb
 place_global: $(BUILD)/place_global.odb
 scan_stitch: $(BUILD)/scan_stitch.odb
 place_detail: $(BUILD)/place_detail.odb
+spares: $(BUILD)/spares.odb
+cts: $(BUILD)/cts.odb
+decap: $(BUILD)/decap.odb
+route_global: $(BUILD)/route_global.odb
+route_detail: $(BUILD)/route_detail.odb
+eco: $(BUILD)/eco.odb
+finish: $(BUILD)/final/stap.def
+gds: $(BUILD)/final/stap.gds
+views: $(BUILD)/views/stamp
 
 # Record the content of a stage's inputs. The stamp changes only when the
 # content does, so a rebuilt but equal input redoes nothing downstream.
@@ -38,10 +50,10 @@ define stamp_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Run one layout stage and keep its log
+# Run one layout stage and keep its log; $(2) may name another command
 define layout_stage
 	@echo "flow: $(1)"
-	@$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@$(or $(2),$(LAYOUT)) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 
 FORCE:
@@ -92,6 +104,75 @@ $(BUILD)/place_detail.odb: $(STAMPS)/place_detail
 
 $(BUILD)/place_detail.def: $(BUILD)/place_detail.odb
 
+# Back end, in the order that keeps free sites for each insertion
+BACK_END_TCL := flow/settings.tcl flow/timing.tcl
+
+$(STAMPS)/spares: $(BUILD)/place_detail.odb flow/spares.tcl flow/settings.tcl FORCE
+	$(stamp_inputs)
+$(BUILD)/spares.odb: $(STAMPS)/spares
+	$(call layout_stage,spares)
+	@grep '^Spare' $(LOGS)/spares.log
+
+$(STAMPS)/cts: $(BUILD)/spares.odb flow/cts.tcl $(BACK_END_TCL) $(SDC_FILES) FORCE
+	$(stamp_inputs)
+$(BUILD)/cts.odb: $(STAMPS)/cts
+	$(call layout_stage,cts)
+	@grep '^SLACK cts \|^Port ' $(LOGS)/cts.log
+
+$(STAMPS)/decap: $(BUILD)/cts.odb flow/decap.tcl $(BACK_END_TCL) FORCE
+	$(stamp_inputs)
+$(BUILD)/decap.odb: $(STAMPS)/decap
+	$(call layout_stage,decap)
+	@grep '^Decap' $(LOGS)/decap.log
+
+$(STAMPS)/route_global: $(BUILD)/decap.odb flow/route_global.tcl $(BACK_END_TCL) $(SDC_FILES) FORCE
+	$(stamp_inputs)
+$(BUILD)/route_global.odb: $(STAMPS)/route_global
+	$(call layout_stage,route_global)
+	@grep '^SLACK route_global \|overflow' $(LOGS)/route_global.log | tail -8
+
+$(STAMPS)/route_detail: $(BUILD)/route_global.odb flow/route_detail.tcl $(BACK_END_TCL) $(SDC_FILES) FORCE
+	$(stamp_inputs)
+$(BUILD)/route_detail.odb: $(STAMPS)/route_detail
+	$(call layout_stage,route_detail,$(LAYOUT_ROUTE))
+	@grep '^SLACK\|^Antenna' $(LOGS)/route_detail.log
+
+# The ECO stage repairs what routing left, and passes the database on when
+# nothing is left
+$(STAMPS)/eco: $(BUILD)/route_detail.odb flow/eco.tcl $(BACK_END_TCL) $(SDC_FILES) FORCE
+	$(stamp_inputs)
+$(BUILD)/eco.odb: $(STAMPS)/eco
+	$(call layout_stage,eco,$(LAYOUT_ROUTE))
+	@grep '^ECO\|^SLACK' $(LOGS)/eco.log
+
+$(STAMPS)/finish: $(BUILD)/eco.odb flow/finish.tcl $(BACK_END_TCL) $(SDC_FILES) FORCE
+	$(stamp_inputs)
+$(BUILD)/final/stap.def: $(STAMPS)/finish
+	@mkdir -p $(BUILD)/final
+	$(call layout_stage,finish)
+	@grep '^SLACK' $(LOGS)/finish.log
+
+# Merge the cells' and RAMs' layouts into the final GDS and add density fill
+$(BUILD)/final/stap.gds: $(BUILD)/final/stap.def flow/gds.py
+	@echo "flow: gds"
+	@FINAL_DEF=$(BUILD)/final/stap.def FINAL_GDS=$@ \
+	  klayout -b -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@grep '^Fill\|^Wrote' $(LOGS)/gds.log
+
+# Hand-off views: the constraints, LEF and netlist, then each corner's timing
+# model and parasitics in a session of its own
+VIEWS := constraints slow typical fast
+
+$(BUILD)/views/stamp: $(BUILD)/final/stap.def flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(BUILD)/views
+	@for view in $(VIEWS); do \
+	  echo "flow: views, $$view"; \
+	  VIEW=$$view $(LAYOUT) flow/views.tcl > $(LOGS)/views_$$view.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$view.log; exit 1; }; \
+	done
+	@ls $(BUILD)/views
+	@touch $@
+
 $(BUILD)/scan_stitch.def: $(BUILD)/scan_stitch.odb
 
 # Checks of the stitched design in each mode: constraints that match nothing,
@@ -112,8 +193,10 @@ timing: $(BUILD)/place_detail.odb
 	  grep '^TIMING' $(LOGS)/timing_$$mode.log; \
 	done
 
-check-floorplan: $(BUILD)/scan_stitch.def
-	python3 scripts/check_floorplan.py $(BUILD)/scan_stitch.def
+# Global placement may leave a few cells over the keep-out's edge, so the
+# check reads the legalized placement
+check-floorplan: $(BUILD)/place_detail.def
+	python3 scripts/check_floorplan.py $(BUILD)/place_detail.def
 
 # The case in tests/cases breaks the floorplan rules on purpose
 check-floorplan-bad:
@@ -142,3 +225,63 @@ picture: $(BUILD)/place_detail.def
 
 # The CI flow ends at the stitched global placement, whose netlist is proved
 flow-ci: design-checks check-floorplan check-floorplan-bad equivalence
+
+# Own checks of the finished layout
+REPORTS := $(BUILD)/reports
+SIGNOFF_OUT := $(BUILD)/signoff
+CLOCK_CORNERS := slow typical fast
+
+check-layout: $(BUILD)/final/stap.def
+	python3 scripts/check_floorplan.py --final $(BUILD)/final/stap.def
+
+check-spares: $(BUILD)/final/stap.def
+	@mkdir -p $(REPORTS)
+	python3 scripts/check_spares.py $(BUILD)/final/stap.def --table $(REPORTS)/spares.csv
+
+check-decap: $(BUILD)/final/stap.def
+	python3 scripts/check_decap.py $(BUILD)/final/stap.def
+
+$(REPORTS)/clocks.stamp: $(BUILD)/final/stap.def flow/clock_report.tcl flow/settings.tcl $(SDC_FILES)
+	@for corner in $(CLOCK_CORNERS); do \
+	  echo "flow: clock report at $$corner"; \
+	  CORNER=$$corner $(LAYOUT) flow/clock_report.tcl > $(LOGS)/clocks_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/clocks_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+check-clocks: $(REPORTS)/clocks.stamp
+	python3 scripts/check_clocks.py $(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/clocks_$(corner).txt)
+
+# The IR figure comes from the last whole sign-off run
+check-ir:
+	python3 scripts/check_ir.py $(SIGNOFF_OUT)/full/report.json
+
+own-checks: check-layout check-spares check-decap check-clocks check-ir
+
+# The cases in tests/cases break each check on purpose
+define must_fail
+	@echo "$(1): a case that must fail"
+	@if $(2); then echo "$(1): the check passed a bad case"; exit 1; else echo "$(1): failed as it must"; fi
+endef
+
+own-checks-bad: check-floorplan-bad
+	$(call must_fail,check-spares,python3 scripts/check_spares.py tests/cases/spares_bad.def)
+	$(call must_fail,check-decap,python3 scripts/check_decap.py tests/cases/decap_bad.def)
+	$(call must_fail,check-clocks,python3 scripts/check_clocks.py tests/cases/clocks_bad.txt)
+	$(call must_fail,check-ir,python3 scripts/check_ir.py tests/cases/ir_bad.json)
+
+# Sign-off of the filled layout, then the checks of our own. Every part runs,
+# and any failure fails the target.
+signoff: gds views
+	@status=0; \
+	signoff run signoff/stap.toml -j $(THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+# Continuous integration: the locked limits, the design and its testbench,
+# the flow through the stitched placement, and the early sign-off of the
+# legalized placement
+ci:
+	signoff run signoff/stap.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci
+	$(MAKE) --no-print-directory flow-ci own-checks-bad
+	signoff run signoff/stap.toml --early $(BUILD)/place_detail.def -j $(THREADS) --out $(SIGNOFF_OUT)/early

@@ -11,4 +11,8 @@ foreach master $macro_masters {
 read_def $::env(PICTURE_DEF)
 
 # Draw it
-save_image -resolution 1.5 $::env(PICTURE_PNG)
+set resolution 1.5
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)

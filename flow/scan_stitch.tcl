@@ -226,6 +226,40 @@ proc port_net {name} {
   return $net
 }
 
+# Find a place on the south edge at least a micron from every other pin
+# there, stepping out one track at a time from the wanted place
+proc free_south_x {wanted name} {
+  global track_pitch_x
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set taken {}
+  foreach term [$block getBTerms] {
+    if {[$term getName] eq $name} continue
+    foreach pin [$term getBPins] {
+      set box [$pin getBBox]
+      if {[$box yMin] == 0} {
+        lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  set wanted [expr {round($wanted / $track_pitch_x) * $track_pitch_x}]
+  for {set step 0} {$step < 1000} {incr step} {
+    foreach x [list [expr {$wanted + $step * $track_pitch_x}] [expr {$wanted - $step * $track_pitch_x}]] {
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $x) < 1.0 + $track_pitch_x} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $x
+      }
+    }
+  }
+  error "no free place on the south edge near $wanted um for $name"
+}
+
 # Stitch each chain from its scan_in port to its scan_out port
 puts "Scan chains"
 set chain_file [open $build_dir/scan_chains.txt w]
@@ -263,9 +297,11 @@ foreach chain $chains {
   }
 
   # Put the two ports on the south edge below the ends of the chain
-  set first_x [expr {[lindex $chain 0 0] / double($dbu)}]
-  set last_x [expr {[lindex $chain end 0] / double($dbu)}]
+  # The AHB pins share the edge under the keep-out, so each port takes the
+  # nearest place clear of the others
+  set first_x [free_south_x [expr {[lindex $chain 0 0] / double($dbu)}] $scan_in]
   place_pin -pin_name $scan_in -layer $pin_layer_south -location [list $first_x 0] -force_to_die_boundary
+  set last_x [free_south_x [expr {[lindex $chain end 0] / double($dbu)}] $scan_out]
   place_pin -pin_name $scan_out -layer $pin_layer_south -location [list $last_x 0] -force_to_die_boundary
 
   puts [format "  chain %d on %s: %d flops, from x %.0f to x %.0f um" $chain_index $clock $length $first_x $last_x]

@@ -80,3 +80,60 @@ set dont_use_cells {
 set core_chains 7
 set scan_enable_port scan_en
 set scan_band 20.0
+
+# Corners
+set fast_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  lappend fast_libs $kit_ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+set typical_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $macro_masters {
+  lappend typical_libs $kit_ref/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
+set rc_rules $platform_dir/IHP_rcx_patterns.rules
+
+# Spares: a group every 200 um leaves no point further than 141 um from one.
+# Cells that a macro or the keep-out puts further away get a group of their own.
+set spare_cells {
+  sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1
+  sg13g2_mux2_1 sg13g2_buf_1 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
+}
+set spare_pitch 200.0
+set spare_reach 150.0
+set spare_reach_margin 15.0
+set tie_fanout 8
+
+# Clock tree: the kit's fanout limit of 8 holds on clock nets too. The
+# buffer distance is left to the tree builder, because a set one of 150 um
+# made core_clk's tree 32 levels deep, with 4.3 ns of latency.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.10
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Ports
+set port_buffer sg13g2_buf_4
+
+# Repair margins in ns, and in percent of the slew and load limits. Sign-off
+# reads the slow corner's wires with 12% more capacitance than the
+# extraction here, so limits keep 20% in hand. The RAMs' hold times rise
+# with clock slew, so their clock pins get 0.1 ns of hold uncertainty beyond
+# the 0.05 ns of the registers.
+set design_margin 20
+set setup_margin 0.02
+set hold_margin 0.02
+set sram_hold_uncertainty 0.15
+
+# Decap
+set decap_share 0.045
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+
+# Routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Routed repair: the ECO stage runs at most this many rounds
+set eco_rounds 3
+set eco_setup_margin 0.03

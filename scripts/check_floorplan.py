@@ -10,6 +10,7 @@ SOUTH_PORTS = re.compile(r"^(h\w+|irq|epoch|core_clk|fabric_clk|core_rst_n|fabri
                          r"test_mode|scan_en|scan_in|scan_out|mbist_\w+)$")
 WEST_PORTS = re.compile(r"^sample_\w+$")
 ALLOWED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+NOT_LOGIC = re.compile(r"^sg13g2_(fill|decap)_")
 
 
 def read_settings(path):
@@ -92,6 +93,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--final", action="store_true",
+                        help="a finished layout, whose utilization is reported but not held to the start")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -127,7 +130,7 @@ def main():
             macros[name] = (master, x, y, orient, (x, y, x + width, y + height))
             halos.append((max(die[0], x - halo), max(die[1], y - halo),
                           min(die[2], x + width + halo), min(die[3], y + height + halo)))
-        else:
+        elif not NOT_LOGIC.match(master):
             cell_area += width * height
         if overlaps((x, y, x + width, y + height), keepout):
             fail("%s lies in the keep-out" % name)
@@ -140,7 +143,7 @@ def main():
     print("utilization: %.1f%% (%.0f um2 of cells in %.0f um2 left by macros, halos and keep-out)"
           % (utilization, cell_area, free))
     target = 100.0 * float(settings["target_utilization"])
-    if abs(utilization - target) > 5.0:
+    if not args.final and abs(utilization - target) > 5.0:
         fail("utilization %.1f%% is far from %.0f%%" % (utilization, target))
 
     # Metal in the keep-out and above TopMetal1

@@ -1,0 +1,127 @@
+# STAP routed repair
+
+source flow/settings.tcl
+source flow/timing.tcl
+
+# Read the routed design
+read_cells
+read_db $build_dir/route_detail.odb
+set ::clock_tree_built 1
+read_modes
+set_extraction_rules_file $rc_rules
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+
+# Measure slack in every mode and corner
+proc worst_of {side} {
+  set worst 1e9
+  foreach scene [sta::scenes] {
+    set worst [expr {min($worst, [worst_slack $side -scene [$scene name]])}]
+  }
+  return $worst
+}
+
+# Note each cell's master and place, and the nets on its pins
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets [lmap iterm [$inst getITerms] {
+      expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
+    }]
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $states
+}
+
+# Pass the routed database on first. Extraction drops the router's patches,
+# so the database is written only between routing and extraction.
+write_db $build_dir/eco.odb
+
+# Repair in rounds until nothing is left. Each round aims past zero, since
+# the rerouted wires come out a little longer than their estimates.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  extract_parasitics -for_timing
+  set setup [worst_of -max]
+  set hold [worst_of -min]
+  set antennas [check_antennas]
+  puts [format "ECO round %d found setup %.3f, hold %.3f, %d antenna violations" $round $setup $hold $antennas]
+  if {$setup >= 0 && $hold >= 0 && $antennas == 0} break
+
+  # Repair on the extracted wires, with the fill cells out of the way. The
+  # decap has the same cell class as the fill cells, so they are removed by name.
+  set before [cell_states]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $filler_cells} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  global_route -start_incremental
+  repair_limits
+  repair_timing -setup -setup_margin [expr {$setup_margin + $eco_setup_margin}]
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Move only new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Take the wires off every net whose pins changed or moved
+  set touched [dict create]
+  set after [cell_states]
+  dict for {name state} $before {
+    if {[dict exists $after $name] && [dict get $after $name] eq $state} continue
+    foreach net_name [lindex $state 2] {
+      dict set touched $net_name 1
+    }
+  }
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach net_name [lindex $state 2] {
+      dict set touched $net_name 1
+    }
+  }
+  set rerouted 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "ECO round $round reroutes $rerouted nets"
+  global_route -end_incremental
+
+  # Route the changes and repair antennas again
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  if {[check_antennas] > 0} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  }
+
+  # Fill the sites again
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  write_db $build_dir/eco.odb
+}
+if {$round == 1} {
+  puts "ECO: nothing to repair"
+}
+
+extract_parasitics -for_timing
+report_slack eco

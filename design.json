@@ -63,6 +63,7 @@
   "bench": {
     "top": "stap_tb",
     "files": [
+      "tb/stap_tb_pkg.sv",
       "tb/stap_tb.sv"
     ],
     "inc": [],
@@ -71,8 +72,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=overload",
+      "+test=mbist",
+      "+test=update_reset",
+      "+test=overrun",
+      "+test=registers",
+      "+test=resets",
+      "+test=random_resets +seed=1",
+      "+test=random_resets +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/stap_model.py",

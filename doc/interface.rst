@@ -50,12 +50,16 @@ A write to a read-only or unused address is ignored, and a read of an unused
 address returns 0, both with OKAY.
 
 While the core is not ready every transfer ends with ERROR. The slave sees
-the core ready again at the fourth ``fabric_clk`` edge after ``core_rst_n``
-rises, so a transfer whose address phase ends at the first to third edge
-gets ERROR and one at the fourth or later is taken. A transfer that waits
-for its acknowledgement when the core reset arrives ends with ERROR and
-writes nothing, unless the core had already acknowledged it, in which case
-it ends OKAY with valid read data or a completed write.
+the core ready again three to four ``fabric_clk`` edges after ``core_rst_n``
+rises, depending on the phase of the two clocks. A transfer whose address
+phase ends at the first or second edge gets ERROR, one at the third or
+fourth edge can get either response, and one at the fifth or later is
+taken. A transfer that waits
+for its acknowledgement when the core reset arrives ends with ERROR, unless
+the core had already sent the acknowledgement, in which case it ends OKAY
+with valid read data or a completed write. A write that ends with ERROR
+this way may already have been done by the core, so firmware must repeat
+it after the reset.
 
 Address map
 -----------
@@ -166,7 +170,7 @@ A sample during a core reset                   Ignored. The first sample after t
                                                accepted.
 A sample during the start-up initialization    Accepted into the tap line; its beam outputs are 0.
 A transfer during a core reset, or in the      ERROR, nothing written.
-first three cycles after the core reset ends
+first two cycles after the core reset ends
 A transfer during a fabric reset               Not seen: the slave is in reset and holds
                                                ``hreadyout`` high.
 A transfer at the first or second              Not seen: the slave's own reset synchronizer

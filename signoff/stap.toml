@@ -103,3 +103,44 @@ load_ff = 10
 # chip's TopMetal2 straps tap the block.
 [power]
 mode = "func"
+
+# Clock-domain crossings of the AHB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.u_ahb_slave.request_toggle", "u_ahb_bridge.u_bridge_core.ack_toggle"]
+stages = 3
+reason = "request and acknowledge toggles cross through three stages, one more than the ready levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.u_ahb_slave.fabric_up", "u_ahb_bridge.u_bridge_core.core_up", "u_regfile.irq_level"]
+reason = "ready levels of each reset and the interrupt level, two stages on the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.u_ahb_slave.address", "u_ahb_bridge.u_ahb_slave.write", "u_ahb_bridge.u_ahb_slave.wdata"]
+reason = "the transfer is held in the fabric domain until the synchronized request toggle has been seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.u_bridge_core.read_data"]
+reason = "read data is held in the core domain until the synchronized acknowledge toggle has been seen"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously, released through each domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every flop's reset and holds it during shift and capture"
+
+# Inputs that the function does not need
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "only word transfers are legal, and a sequential transfer is handled as a non-sequential one"

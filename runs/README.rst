@@ -8,18 +8,23 @@ adjusted capacity, and DRC is the router's own count (the sign-off row
 gives sign-off's own slack). Area is the design
 area of the cells and RAMs as the layout reports it, without fill cells.
 
-=========================  ============  ======  ======  =====  ========  ===  ===========
-Run                        Stage         WNS     TNS     Hold   Overflow  DRC  Area (um2)
-=========================  ============  ======  ======  =====  ========  ===  ===========
-`cts_distance`_            cts           0.205   0.000   0.029  --        --   2,488,103
-`cts_gates`_               cts           0.224   0.000   0.030  --        --   2,452,555
-`route_first`_             route_detail  -0.131  -1.522  0.030  217       0    2,489,899
-`eco_decap`_               eco           0.048   0.000   0.050  --        0    2,490,982
-`scan_pins`_               route_global  --      --      --     --        --   --
-`full_clean`_              final         0.142   0.000   0.045  88        0    2,481,551
-`signoff_first`_           sign-off      0.278   0.000   0.006  88        0    2,481,551
-=========================  ============  ======  ======  =====  ========  ===  ===========
+=========================  ============  ======  ======  ======  ========  ===  ===========
+Run                        Stage         WNS     TNS     Hold    Overflow  DRC  Area (um2)
+=========================  ============  ======  ======  ======  ========  ===  ===========
+`place_first`_             place_detail  0.070   0.000   -0.737  --        --   2,353,450
+`cts_distance`_            cts           0.205   0.000   0.029   --        --   2,488,103
+`cts_gates`_               cts           0.224   0.000   0.030   --        --   2,452,555
+`route_first`_             route_detail  -0.131  -1.522  0.030   217       0    2,489,899
+`eco_decap`_               eco           0.048   0.000   0.050   --        0    2,490,982
+`scan_pins`_               route_global  --      --      --      --        --   --
+`full_clean`_              final         0.142   0.000   0.045   88        0    2,481,551
+`signoff_first`_           sign-off      0.278   0.000   0.006   88        0    2,481,551
+=========================  ============  ======  ======  ======  ========  ===  ===========
 
+The hold figure of ``place_first`` is at the slow corner with ideal clocks,
+before the clock tree.
+
+.. _place_first: place_first.rst
 .. _cts_distance: cts_distance.rst
 .. _cts_gates: cts_gates.rst
 .. _route_first: route_first.rst

@@ -33,4 +33,5 @@ before the clock tree.
 .. _full_clean: full_clean.rst
 .. _signoff_first: signoff_first.rst
 
+The last whole sign-off run is recorded in `signoff_full <signoff_full.rst>`_.
 The density fill of the final GDS is recorded in `gds_fill <gds_fill.rst>`_.

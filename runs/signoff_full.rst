@@ -36,7 +36,21 @@ excerpt below is its summary as printed::
     PASS  macros       19 of 19 items passed, 1282 s
     FAIL  gatesim      14 of 18 items passed, 1346 s
 
-Every failure above traces to the testbench, not to the layout. Two
+The run ended with these lines::
+
+    FAIL  drc          3 of 7 items passed, 2586 s
+            fail rule/M2.j: Min. global Metal2 density [%]: 35.00
+            fail rule/M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00
+            fail rule/M3.j: Min. global Metal3 density [%]: 35.00
+            fail rule/TM2.c: Min. global TopMetal2 density [%]: 25.00
+    PASS  goals        5 of 5 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL stap (not signed off): 24 passed; failed: coverage, mutants, gatesim, drc, record; open: bench
+
+DRC fails only on density: the RAMs take no fill, and TopMetal2 belongs
+to the chip. The record check fails because ``runs/signoff.csv`` was never
+written with ``--record``. Every other failure traces to the testbench,
+not to the layout. Two
 reset-probe runs fail on the bench's own edge bookkeeping ("the bench
 presented the address at the wrong edge"), on the RTL and on both
 netlists. Coverage cannot run while they fail. The mutant check runs the

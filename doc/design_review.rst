@@ -75,8 +75,8 @@ plusargs), the flow stage or the script that covers it.
        workload's RAM power.
      - serious
      - BIST runs in four groups of four with the sequencers idle.
-     - ``+test=mbist``; the power of the ``mbist`` run against the
-       workload's
+     - ``+test=mbist``; the comparison of the ``mbist`` run's power with
+       the workload's is not made yet
    * - DR-8
      - Antenna repair came after fill had taken every free site.
      - serious
@@ -102,7 +102,8 @@ plusargs), the flow stage or the script that covers it.
        that is not in use.
      - minor
      - ``UPDATE_COUNT`` is odd while the shadow changes.
-     - ``+test=sweep``
+     - ``+test=workload``, whose weight sweeps run beside the updates and
+       accept a set only when ``UPDATE_COUNT`` is even and unchanged
    * - DR-12
      - The RAM hold times were taken at the smallest clock slew.
      - minor
@@ -151,4 +152,5 @@ plusargs), the flow stage or the script that covers it.
      - serious
      - The flip-flops at every RAM input have no reset, so a reset changes
        a RAM input only at a clock edge. The RAMs keep their contents.
-     - ``+test=resets`` reads the code RAMs back after each core reset
+     - ``+test=update_reset`` and ``+test=resets`` read the code RAMs back
+       after core resets

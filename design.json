@@ -74,6 +74,7 @@
     "plusargs": [
       "+test=workload",
       "+test=overload",
+      "+test=sweep",
       "+test=mbist",
       "+test=update_reset",
       "+test=overrun",

@@ -102,8 +102,7 @@ plusargs), the flow stage or the script that covers it.
        that is not in use.
      - minor
      - ``UPDATE_COUNT`` is odd while the shadow changes.
-     - ``+test=workload``, whose weight sweeps run beside the updates and
-       accept a set only when ``UPDATE_COUNT`` is even and unchanged
+     - ``+test=sweep``
    * - DR-12
      - The RAM hold times were taken at the smallest clock slew.
      - minor

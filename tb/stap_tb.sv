@@ -226,7 +226,6 @@ module stap_tb;
   // before it. Some flip-flops in the design sit behind clock gates, and a change at
   // the edge itself would race their clock.
   localparam real SKEW_PS = 200.0;
-  localparam real INPUT_SKEW_PS = 50.0;
   logic seen_hready = 1'b1;
   logic seen_hreadyout = 1'b1;
   logic seen_hresp = 1'b0;
@@ -2008,6 +2007,8 @@ module stap_tb;
   int trials = 0;
   int okay_after_reset = 0;
   int error_after_reset = 0;
+  int probe_okay [7] = '{default: 0};
+  int probe_error [7] = '{default: 0};
   real transfer_span = 0.0;
 
   task automatic verify_pool(int index, string when);
@@ -2195,24 +2196,31 @@ module stap_tb;
     verify_pool((index + 3) % POOL, {"beside ", what});
   endtask
 
-  // Reset an idle bus and write during the reset, or with the address phase ending at a
-  // given fabric edge after the fabric (probe 1) or core (probe 2) reset ends
+  // Count the fabric edges after a release up to the edge that ended an address phase
+  function automatic int edges_after(real released, real taken);
+    return int'($floor((taken - fabric_start_ps) / fabric_period_ps() + 0.5))
+         - int'($floor((released - fabric_start_ps) / fabric_period_ps()));
+  endfunction
+
+  // Reset an idle bus and write during the reset, or with the address phase ending near
+  // a given fabric edge after the fabric (probe 1) or core (probe 2) reset ends. The
+  // outcome is judged by the edges that actually passed after each release.
   task automatic reset_with_probe(int kind, int probe, int edge_after, real phase);
     transfer_t result;
     int index;
+    int fabric_edges;
+    int core_edges;
     logic [31:0] data;
     real released;
     longint last_edge;
     string what;
     bit seen;
     bit refused;
+    bit either;
 
     index = trials % POOL;
     data = ~pool_value[index];
     trials++;
-    what = (probe == 0) ? $sformatf("%0s, write during it", kind_name(kind))
-         : $sformatf("%0s, write taken at edge %0d after the %0s reset ends", kind_name(kind), edge_after,
-                     probe == 1 ? "fabric" : "core");
     @(posedge fabric_clk);
     wait_ps(phase);
     fork
@@ -2223,50 +2231,48 @@ module stap_tb;
         end else begin
 
           // Drive the address at the edge before the one that ends its phase
-          released = now_ps() + ((probe == 1) ? fabric_reset_length() : core_reset_length()) + INPUT_SKEW_PS;
+          released = now_ps() + ((probe == 1) ? fabric_reset_length() : core_reset_length());
           last_edge = longint'($floor((released - fabric_start_ps) / fabric_period_ps())) + 1;
           while (fabric_edge < last_edge + edge_after - 2)
             @(posedge fabric_clk);
         end
         ahb_transfer(1'b1, pool_address[index], data, 3'd2, 1'b1, result);
-        if (probe != 0)
-          check(result.taken_time == fabric_edge_time(last_edge + edge_after),
-                {what, ": the bench presented the address at the wrong edge"});
       end
     join
 
-    // Expected outcome by the edge that ends the address phase
-    seen = 1'b1;
-    refused = 1'b1;
-    if (probe == 0) begin
-      seen = (kind == 0);
-    end else if (probe == 1) begin
-      seen = (edge_after >= 3);
-      refused = (edge_after <= 4 || kind == 2);
-    end else begin
-      refused = (edge_after <= 3);
-    end
+    // Find the expected outcome from the edges after each release
+    fabric_edges = (kind == 0) ? 1000 : edges_after(fabric_release_time, result.taken_time);
+    core_edges = (kind == 1) ? 1000 : edges_after(core_release_time, result.taken_time);
+    what = $sformatf("%0s, write taken at edge %0d after the fabric reset and %0d after the core reset",
+                     kind_name(kind), fabric_edges, core_edges);
+    seen = (fabric_edges >= 3);
+    refused = 1'b0;
+    either = 1'b0;
+    if (fabric_edges <= 4 || core_edges <= 2)
+      refused = 1'b1;
+    else if (core_edges <= 4)
+      either = 1'b1;
 
-    // The core's ready level reaches the slave through clocks of free phase, so the
-    // edges next to the boundary may go either way.
-    if (probe == 2 && (edge_after == 3 || edge_after == 4)) begin
-      check(result.response == RESPONSE_ERROR || (result.response == RESPONSE_OKAY && result.waits > 0),
-            {what, ": ended ", response_name(result.response)});
-      if (result.response == RESPONSE_OKAY) begin
-        pool_value[index] = data;
-        pool_either[index] = 1'b0;
-      end
-    end else if (!seen)
+    if (!seen)
       check(result.response == RESPONSE_OKAY && result.waits == 0,
             $sformatf("%0s: ended %0s after %0d wait states, the slave should not see it", what,
                       response_name(result.response), result.waits));
+    else if (either)
+      check(result.response == RESPONSE_ERROR || (result.response == RESPONSE_OKAY && result.waits > 0),
+            {what, ": ended ", response_name(result.response)});
     else if (refused)
       check(result.response == RESPONSE_ERROR, {what, ": ended ", response_name(result.response)});
     else
       check(result.response == RESPONSE_OKAY && result.waits > 0, {what, ": ended ", response_name(result.response)});
-    if (seen && !refused && result.response == RESPONSE_OKAY) begin
+    if (seen && result.response == RESPONSE_OKAY && result.waits > 0) begin
       pool_value[index] = data;
       pool_either[index] = 1'b0;
+    end
+    if (kind != 1 && fabric_edges >= 5 && core_edges >= 0 && core_edges <= 6) begin
+      if (result.response == RESPONSE_OKAY)
+        probe_okay[core_edges]++;
+      else
+        probe_error[core_edges]++;
     end
     recover(kind, what);
     verify_pool(index, {"after ", what});
@@ -2340,6 +2346,9 @@ module stap_tb;
       verify_pool(index, "at the end");
     note($sformatf("%0d trials, %0d transfers ended OKAY and %0d ERROR after a core reset", trials,
                    okay_after_reset, error_after_reset));
+    for (int edge_index = 0; edge_index < 7; edge_index++)
+      note($sformatf("writes taken at edge %0d after the core reset: %0d OKAY, %0d ERROR", edge_index,
+                     probe_okay[edge_index], probe_error[edge_index]));
   endtask
 
   task automatic random_transfer();

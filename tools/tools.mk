@@ -20,3 +20,9 @@ define prove_equivalence
 	  -e 's|@THREADS@|$(THREADS)|; s|@WALL@|$(EQUIVALENCE_WALL)|' tools/eqcheck.yaml > $(1)/job.yaml
 	@cd $(1) && $(EQCHECK) --config job.yaml > proof.log 2>&1
 endef
+
+# Simulation in four states. A netlist runs on the kit's cell models with
+# their timing left out.
+POPPY ?= poppy
+SIMULATE = $(POPPY) sim --timescale 1ns/1ps
+SIMULATE_NETLIST = $(SIMULATE) -nospecify

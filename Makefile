@@ -219,6 +219,15 @@ equivalence: $(BUILD)/scan_stitch.odb
 	$(call prove_equivalence,$(PROOF_DIR)) || { tail -20 $(PROOF_DIR)/proof.log; exit 1; }
 	@tail -3 $(PROOF_DIR)/proof.log
 
+# Netlist of a stage, for the simulations of the layout
+.PRECIOUS: $(STAMPS)/netlist_%
+$(STAMPS)/netlist_%: $(BUILD)/%.odb flow/write_netlist.tcl FORCE
+	$(stamp_inputs)
+$(BUILD)/netlist/%.v: $(STAMPS)/netlist_%
+	@mkdir -p $(BUILD)/netlist
+	@STAGE=$* NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $(LOGS)/netlist_$*.log 2>&1 \
+	  || { tail -20 $(LOGS)/netlist_$*.log; exit 1; }
+
 picture: $(BUILD)/place_detail.def
 	PICTURE_DEF=$(BUILD)/place_detail.def PICTURE_PNG=$(BUILD)/stap.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1

@@ -422,9 +422,14 @@ module engine_sequencer (
         hold_flags[link] <= high_seen || diagonal_high;
       end
 
-      // Count the start of the shadow write and the end of the copy
-      if ((shadow_written && shadow_count == 5'd0) || (state == STATE_COPY && row == 5'd21)) begin
-        update_count[16 * link +: 16] <= update_count[16 * link +: 16] + 16'd1;
+      // Count the start of the shadow write and the end of the copy.
+      // Each link's field is written under a constant index, because the
+      // mutant check's netlist reader drops a slice written at a variable one.
+      for (int number = 0; number < 4; number++) begin
+        if (link == 2'(number) && ((shadow_written && shadow_count == 5'd0)
+                                   || (state == STATE_COPY && row == 5'd21))) begin
+          update_count[16 * number +: 16] <= update_count[16 * number +: 16] + 16'd1;
+        end
       end
 
       // Abandon any update on a restart
@@ -491,7 +496,9 @@ module engine_sequencer (
 
           STATE_SAMPLE: begin
             if (sample_accept) begin
-              snap_cycle[32 * link +: 32] <= cycle;
+              for (int number = 0; number < 4; number++) begin
+                if (link == 2'(number)) snap_cycle[32 * number +: 32] <= cycle;
+              end
               state <= STATE_SNAPSHOT;
             end
           end
@@ -593,7 +600,9 @@ module engine_sequencer (
           STATE_SWAP: begin
             if (ws_swap_done && ws_swap_request) begin
               ws_swap_request <= 1'b0;
-              swap_cycle[32 * link +: 32] <= cycle;
+              for (int number = 0; number < 4; number++) begin
+                if (link == 2'(number)) swap_cycle[32 * number +: 32] <= cycle;
+              end
               update_done[link] <= 1'b1;
               row <= 5'd0;
               state <= STATE_COPY;

@@ -291,6 +291,6 @@ signoff: gds views
 # the flow through the stitched placement, and the early sign-off of the
 # legalized placement
 ci:
-	signoff run signoff/stap.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci
+	signoff run signoff/stap.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci
 	$(MAKE) --no-print-directory flow-ci own-checks-bad
 	signoff run signoff/stap.toml --early $(BUILD)/place_detail.def -j $(THREADS) --out $(SIGNOFF_OUT)/early

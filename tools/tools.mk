@@ -25,4 +25,4 @@ endef
 # their timing left out.
 POPPY ?= poppy
 SIMULATE = $(POPPY) sim --timescale 1ns/1ps
-SIMULATE_NETLIST = $(SIMULATE) -nospecify
+SIMULATE_NETLIST = $(SIMULATE) -nospecify --threads 1 --build-threads 1

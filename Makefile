@@ -22,7 +22,7 @@ LOGS := $(BUILD)/logs
 
 .PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail \
   spares cts decap route_global route_detail eco finish gds views signoff ci \
-  own-checks own-checks-bad check-layout check-spares check-decap check-clocks check-ir \
+  own-checks own-checks-bad check-layout check-spares check-decap check-clocks check-ir power-mbist \
   flow-ci design-checks timing check-floorplan check-floorplan-bad equivalence picture FORCE
 
 synth: $(BUILD)/synth/stap.v
@@ -261,11 +261,16 @@ $(REPORTS)/clocks.stamp: $(BUILD)/final/stap.def flow/clock_report.tcl flow/sett
 check-clocks: $(REPORTS)/clocks.stamp
 	python3 scripts/check_clocks.py $(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/clocks_$(corner).txt)
 
-# The IR figure comes from the last whole sign-off run
-check-ir:
-	python3 scripts/check_ir.py $(SIGNOFF_OUT)/full/report.json
+# Power and IR of the BIST run's activity, to compare with the workload's
+power-mbist: gds
+	signoff run signoff/stap.toml -D power_mode=mbist -D power_run=test=mbist --only power,ir \
+	  -j $(THREADS) --out $(SIGNOFF_OUT)/mbist_power
 
-own-checks: check-layout check-spares check-decap check-clocks check-ir
+# The IR figures come from the last whole sign-off run and the BIST power run
+check-ir:
+	python3 scripts/check_ir.py $(SIGNOFF_OUT)/full/report.json --mbist $(SIGNOFF_OUT)/mbist_power/report.json
+
+own-checks: check-layout check-spares check-decap check-clocks check-ir check-reset-x check-mbist check-scan
 
 # The cases in tests/cases break each check on purpose
 define must_fail
@@ -273,17 +278,20 @@ define must_fail
 	@if $(2); then echo "$(1): the check passed a bad case"; exit 1; else echo "$(1): failed as it must"; fi
 endef
 
-own-checks-bad: check-floorplan-bad
+own-checks-bad: check-floorplan-bad check-reset-x-bad check-mbist-bad check-scan-bad
 	$(call must_fail,check-spares,python3 scripts/check_spares.py tests/cases/spares_bad.def)
 	$(call must_fail,check-decap,python3 scripts/check_decap.py tests/cases/decap_bad.def)
 	$(call must_fail,check-clocks,python3 scripts/check_clocks.py tests/cases/clocks_bad.txt)
 	$(call must_fail,check-ir,python3 scripts/check_ir.py tests/cases/ir_bad.json)
+	$(call must_fail,check-ir-mbist,python3 scripts/check_ir.py tests/cases/ir_bad.json --mbist tests/cases/ir_mbist_bad.json)
 
 # Sign-off of the filled layout, then the checks of our own. Every part runs,
-# and any failure fails the target.
+# and any failure fails the target. SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv.
 signoff: gds views
 	@status=0; \
-	signoff run signoff/stap.toml -j $(THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run signoff/stap.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory power-mbist || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
@@ -294,3 +302,7 @@ ci:
 	signoff run signoff/stap.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci
 	$(MAKE) --no-print-directory flow-ci own-checks-bad
 	signoff run signoff/stap.toml --early $(BUILD)/place_detail.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
+
+# Simulations of the layout's netlists
+include mk/netlist.mk
+include mk/scan.mk

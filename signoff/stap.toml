@@ -2,6 +2,11 @@ include = "signoff/stap.limits.toml"
 design = "design.json"
 patience = 3
 
+# The workload gives power and IR; make power-mbist sets the BIST run instead
+[vars]
+power_mode = "func"
+power_run = "test=workload"
+
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
@@ -102,7 +107,8 @@ load_ff = 10
 # The grid is fed only at its ten TopMetal1 block pins, which stand where the
 # chip's TopMetal2 straps tap the block.
 [power]
-mode = "func"
+mode = "$power_mode"
+workload = "$power_run"
 
 # Clock-domain crossings of the AHB bridge
 [[crossing]]

@@ -1,0 +1,37 @@
+Mutants with no mutant on
+=========================
+
+The mutant check runs every bench run on the RTL as its own reader writes
+it back, before it plants any mutant. On commit 769fc4e that step failed
+the workload:
+
+::
+
+  ERROR at core cycle 42277: link 1 weight set 0 differs from the model
+  ERROR at core cycle 77158: link 1 UPDATE_COUNT 0 after 4 updates and 4 slots
+  ERROR at core cycle 77293: SNAP_CYCLE or SWAP_CYCLE of update record 1 never read
+
+The same run passes on the RTL itself. ``UPDATE_COUNT``, ``SNAP_CYCLE``
+and ``SWAP_CYCLE`` of links 1 to 3 stayed 0, and the bench then took every
+sweep for the start weights. These three registers are the only fields in
+the RTL written as a slice at a variable index (``update_count[16 * link
++: 16]``). A ten-line module with that write, read by the same reader and
+written back, kept only the field at index 0 when simulated, while the
+original kept all four. A single bit written at a variable index was kept.
+
+The sequencer now writes each field in a loop over the four links with a
+compare against ``link``, as the BIST controller already does for its
+per-group fields. The logic is the same, and the bench passes with no
+mutant on.
+
+=======================  ==============  ==============
+Figure                   769fc4e         after the fix
+=======================  ==============  ==============
+lines covered            not measured    99.4%
+branches covered         not measured    99.2%
+mutants caught           run failed      26 of 30
+control mutants caught   run failed      17 of 20
+=======================  ==============  ==============
+
+Seven mutants survived (numbers 12, 17, 23, 25, 90, 92 and 93 of the
+draw). Each needs a stronger test in the bench.

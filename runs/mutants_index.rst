@@ -35,3 +35,29 @@ control mutants caught   run failed      17 of 20
 
 Seven mutants survived (numbers 12, 17, 23, 25, 90, 92 and 93 of the
 draw). Each needs a stronger test in the bench.
+
+The bench was then strengthened for the survivors. Three are caught now:
+
+======  ===================================================  ==========================================
+Mutant  Change                                               Caught by
+======  ===================================================  ==========================================
+12      every BIST element only writes after its first        ``+test=mbist``: done after 12,311 cycles,
+        cycle, so the march shrinks to 6 accesses a word      against 20,480 to 21,000
+23      bit 5 of the reciprocal's remainder stuck at 1       ``+test=registers``: a directed first update
+                                                             of every link, checked against the formulas
+93      link 0 takes a new ``CODE_LENGTH`` within 9 cycles   ``+test=registers``: 45 write timings per link
+                                                             around a take
+======  ===================================================  ==========================================
+
+The other four change nothing at the ports, as read from the RTL. Mutant 17
+adds reads of the weight RAM in idle cycles, whose data no consumer takes.
+Mutant 25 inverts the last request synchronizer stage, and the bridge then
+holds the inverse copy in ``request_seen`` from the first cycle after
+reset, so the compare is the same. Mutant 90 loads ``link`` in idle cycles,
+where none of its users acts. Mutant 92 loads ``elapsed`` in every cycle of
+the sample wait, but it is read only in the swap state, which always
+follows an accepted sample. The sign-off command's own analysis did not
+decide them, so they stay survivors.
+
+With the stronger bench the draw gives 28 of 30 and 18 of 20 in control
+logic, and the ten bench runs take 8.95 s together.

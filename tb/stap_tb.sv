@@ -1247,6 +1247,17 @@ module stap_tb;
     fork
       drive_stream(stream_length);
     join_none
+
+    // Mark the stream's window, over which power is measured
+    if (figures)
+      fork
+        begin
+          wait_core_edge(first);
+          $display("FIGURE stream_start_ns %0d", longint'($realtime));
+          wait (!stream_running);
+          $display("FIGURE stream_end_ns %0d", longint'($realtime));
+        end
+      join_none
     if (stop_sample > 0) begin
       run_firmware(1'b0, edge_of(stop_sample) + 500);
       return;
@@ -1485,6 +1496,211 @@ module stap_tb;
     second_read = seen_hrdata;
   endtask
 
+  // Find the first core edge at or after a time
+  function automatic longint core_edge_at(real time_ps);
+    return longint'($ceil((time_ps / core_half_ps + 1.0) / 2.0));
+  endfunction
+
+  localparam int LONG_CODE = 100;
+  localparam int SHORT_CODE = 50;
+
+  // Shorten a code around a take whose chip wraps only at the new length. The write data
+  // leaves the slave one fabric cycle after the address phase and crosses three core stages,
+  // so the write lands three core edges after that at the earliest. A take up to nine
+  // cycles after the landing must keep the old length.
+  task automatic length_trial(int link, int offset, output int zone);
+    transfer_t result;
+    logic [31:0] phase;
+    longint take;
+    longint landing;
+    bit kept;
+    bit changed;
+
+    write_word(link_address(link, CODE_LENGTH), LONG_CODE);
+    write_word(link_address(link, CODE_PHASE), 32'(SHORT_CODE - 1) << 19);
+    take = core_edge + 70;
+    fork
+      drive_sample(take - 50, '0);
+      begin
+        wait_core_edge(take - offset);
+        ahb_transfer(1'b1, link_address(link, CODE_LENGTH), SHORT_CODE, 3'd2, 1'b0, result);
+      end
+    join
+    wait_core_edge(take + 1);
+    read_word(link_address(link, CODE_PHASE), phase);
+    check(result.response == RESPONSE_OKAY,
+          $sformatf("link %0d CODE_LENGTH write near a take ended %s", link, response_name(result.response)));
+
+    landing = core_edge_at(result.taken_time + fabric_period_ps()) + 3;
+    kept = (phase == 32'(SHORT_CODE) << 19);
+    changed = (phase == 32'h0);
+    if (take <= landing + 9) begin
+      zone = 0;
+      check(kept, $sformatf("link %0d CODE_PHASE 0x%08h, expected 0x%08h: take at edge %0d, CODE_LENGTH lands at %0d or later",
+                            link, phase, 32'(SHORT_CODE) << 19, take, landing));
+    end else if (take >= result.end_edge + 10) begin
+      zone = 2;
+      check(changed, $sformatf("link %0d CODE_PHASE 0x%08h, expected 0: take at edge %0d, CODE_LENGTH landed by %0d",
+                               link, phase, take, result.end_edge));
+    end else begin
+      zone = 1;
+      check(kept || changed, $sformatf("link %0d CODE_PHASE 0x%08h fits neither length: take at edge %0d",
+                                       link, phase, take));
+    end
+  endtask
+
+  function automatic longint round_shift(longint value, int shift);
+    return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint clamp(longint value, int bits, inout bit clamped);
+    longint high;
+    high = (longint'(1) <<< (bits - 1)) - 1;
+    if (value > high) begin
+      clamped = 1'b1;
+      return high;
+    end
+    if (value < -high - 1) begin
+      clamped = 1'b1;
+      return -high - 1;
+    end
+    return value;
+  endfunction
+
+  // Work out tap 0 of a link's first update after an initialization, with every other tap
+  // of the snapshot at 0
+  function automatic logic [31:0] first_weight(logic [23:0] p_start, int m, int x_i, int x_q, int d_i, int d_q,
+                                               logic [31:0] weight, inout bit clamped);
+    longint p;
+    longint u_i;
+    longint u_q;
+    longint den;
+    longint r;
+    longint e_i;
+    longint e_q;
+    longint k_i;
+    longint k_q;
+    longint w_i;
+    longint w_q;
+
+    p = clamp(round_shift(longint'($signed(p_start)), 6), 18, clamped);
+    u_i = clamp(round_shift(p * x_i, 7), 18, clamped);
+    u_q = clamp(round_shift(p * x_q, 7), 18, clamped);
+    den = x_i * u_i + x_q * u_q + (longint'(1) <<< 23) - (longint'(1) <<< (23 - m));
+    if (den < (longint'(1) <<< 22)) begin
+      den = longint'(1) <<< 22;
+      clamped = 1'b1;
+    end
+    r = (longint'(1) <<< 39) / den;
+    if (r > 131071)
+      r = 131071;
+
+    w_i = longint'($signed(weight[15:0]));
+    w_q = longint'($signed(weight[31:16]));
+    e_i = clamp(round_shift(256 * longint'(d_i) - (w_i * x_i + w_q * x_q), 5), 18, clamped);
+    e_q = clamp(round_shift(256 * longint'(d_q) - (w_i * x_q - w_q * x_i), 5), 18, clamped);
+    k_i = clamp(round_shift(u_i * r, 16), 18, clamped);
+    k_q = clamp(round_shift(u_q * r, 16), 18, clamped);
+    w_i = clamp(w_i + round_shift(k_i * e_i + k_q * e_q, 18), 16, clamped);
+    w_q = clamp(w_q + round_shift(k_q * e_i - k_i * e_q, 18), 16, clamped);
+    return {16'(w_q), 16'(w_i)};
+  endfunction
+
+  // Run the first update of every link from a snapshot in tap 0 alone. The snapshots and
+  // references give reciprocals with awkward remainders. P_INIT is low enough that the
+  // division by lambda never clamps P.
+  task automatic first_updates();
+    logic [23:0] p_start;
+    logic [31:0] w_start;
+    logic [31:0] ctrl;
+    logic [31:0] expected [LINKS];
+    logic [31:0] base [LINKS];
+    logic [31:0] data;
+    logic [31:0] snap;
+    logic [31:0] swap;
+    int x_i [LINKS];
+    int x_q [LINKS];
+    int amplitude [LINKS];
+    int carrier [LINKS];
+    int chip [LINKS];
+    int wrong;
+    bit clamped [LINKS];
+    logic [31:0] sat_bits;
+    longint first;
+    int link;
+
+    note("first update of every link");
+    p_start = 24'h60_0000;
+    w_start = 32'h1196_33F1;
+    ctrl = 32'h0004_0000;
+    x_i = '{-16, 92, -1, -56};
+    x_q = '{-69, 93, 72, 77};
+    amplitude = '{5719, 7806, 6665, 3940};
+    carrier = '{4, 2, 0, 6};
+    chip = '{-1, 1, -1, 1};
+    write_word(P_INIT_ADDRESS, 32'(p_start));
+    write_word(W_START_ADDRESS, w_start);
+    write_word(W_START_TAP_ADDRESS, 32'h0);
+    write_word(CTRL_ADDRESS, ctrl | 32'h100);
+    wait_init_done();
+
+    // Hold each reference constant, d = A chip c
+    sat_bits = '0;
+    for (int index = 0; index < LINKS; index++) begin
+      write_word(link_address(index, CARRIER_RATE), 32'h0);
+      write_word(link_address(index, CARRIER_PHASE), 32'(carrier[index]) << 29);
+      write_word(link_address(index, CODE_RATE), 32'h0);
+      write_word(link_address(index, CODE_LENGTH), 32'd32);
+      write_word(link_address(index, CODE_PHASE), 32'h0);
+      write_word(link_address(index, AMPLITUDE), 32'(amplitude[index]));
+      write_word(code_address(index, 0), (chip[index] < 0) ? 32'h1 : 32'h0);
+      read_word(link_address(index, UPDATE_COUNT), base[index]);
+      clamped[index] = 1'b0;
+      expected[index] = first_weight(p_start, int'(ctrl[19:16]), x_i[index], x_q[index],
+                                     amplitude[index] * chip[index] * CARRIER_COS[carrier[index]],
+                                     amplitude[index] * chip[index] * CARRIER_SIN[carrier[index]],
+                                     w_start, clamped[index]);
+      if (clamped[index])
+        sat_bits[8 + index] = 1'b1;
+    end
+    write_word(STATUS_ADDRESS, STATUS_STICKY);
+
+    // Clear the tap line, then stream with the snapshot samples 24 apart
+    drive_sample(core_edge + 2, '0);
+    drive_sample(core_edge + SAMPLE_PERIOD, '0);
+    wait_core(SAMPLE_PERIOD);
+    write_word(CTRL_ADDRESS, ctrl | 32'hF1);
+    first = core_edge + 2;
+    for (int n = 0; n < 24 * (LINKS - 1) + 22; n++) begin
+      link = n / 24;
+      drive_sample(first + longint'(SAMPLE_PERIOD) * n,
+                   (n % 24 == 0) ? 112'({8'(x_q[link]), 8'(x_i[link])}) : '0);
+    end
+    wait_core(200);
+
+    // Check the counts, the swap latency and the new weights
+    expect_word(STATUS_ADDRESS, 32'h1 | sat_bits, '1, "STATUS after the first updates");
+    for (int index = 0; index < LINKS; index++) begin
+      expect_word(link_address(index, UPDATE_COUNT), base[index] + 2, '1,
+                  $sformatf("link %0d UPDATE_COUNT after its first update", index));
+      read_word(link_address(index, SNAP_CYCLE), snap);
+      read_word(link_address(index, SWAP_CYCLE), swap);
+      check(swap - snap == 21 * SAMPLE_PERIOD,
+            $sformatf("link %0d SWAP_CYCLE %0d and SNAP_CYCLE %0d are not 21 samples apart", index, swap, snap));
+      read_word(weight_address(index, 0), data);
+      check(data == expected[index], $sformatf("link %0d first update gives tap 0 weight 0x%08h, expected 0x%08h",
+                                               index, data, expected[index]));
+      wrong = 0;
+      for (int tap = 1; tap < TAPS; tap++) begin
+        read_word(weight_address(index, tap), data);
+        if (data != 0)
+          wrong++;
+      end
+      check(wrong == 0, $sformatf("link %0d first update changed %0d weights of zero taps", index, wrong));
+    end
+    write_word(CTRL_ADDRESS, CTRL_RESET);
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] other;
@@ -1497,6 +1713,8 @@ module stap_tb;
     int low_takes;
     int high_takes;
     bit found;
+    int zone;
+    int zones [3];
 
     power_on(1'b0);
 
@@ -1773,6 +1991,22 @@ module stap_tb;
     background_on = 1'b0;
     wait_core(2 * SAMPLE_PERIOD);
 
+    // Write CODE_LENGTH in each cycle around a take
+    note("length writes near a take");
+    for (int link = 0; link < LINKS; link++)
+      write_word(link_address(link, CODE_RATE), 32'h0008_0000);
+    for (int link = 0; link < LINKS; link++) begin
+      for (int index = 0; index < 3; index++)
+        zones[index] = 0;
+      for (int offset = 6; offset <= 50; offset++) begin
+        length_trial(link, offset, zone);
+        zones[zone]++;
+      end
+      note($sformatf("link %0d: %0d takes kept the old length, %0d took the new one, %0d could take either",
+                     link, zones[0], zones[2], zones[1]));
+      check(zones[0] > 0 && zones[2] > 0, $sformatf("link %0d: no take fell where the length is known", link));
+    end
+
     // Restart with a new start weight
     note("restart");
     write_word(W_START_ADDRESS, 32'h0123_4567);
@@ -1782,6 +2016,8 @@ module stap_tb;
     expect_word(CTRL_ADDRESS, CTRL_RESET, '1, "CTRL after a restart");
     wait_init_done();
     check_start_weights(32'h0123_4567, 20);
+
+    first_updates();
   endtask
 
   // Sum the wiped-off beams with weight 1 on tap 1 and carrier phase 0
@@ -1931,6 +2167,7 @@ module stap_tb;
 
     power_on(1'b1);
     start = core_release_edge;
+    $display("FIGURE bist_start_ns %0d", longint'($realtime));
     check(mbist_done === 1'b0, "mbist_done high as the BIST starts");
     note("memory BIST running");
 
@@ -1942,8 +2179,14 @@ module stap_tb;
     while (mbist_done !== 1'b1 && core_edge < start + 400000)
       @(posedge core_clk);
     check(mbist_done === 1'b1, "mbist_done never rose");
+    $display("FIGURE bist_end_ns %0d", longint'($realtime));
     check(mbist_fail === 1'b0, "mbist_fail high");
     note($sformatf("BIST done after %0d cycles", core_edge - start));
+
+    // A shorter run skips accesses of the march
+    check(core_edge - start >= BIST_MIN_CYCLES && core_edge - start <= BIST_MAX_CYCLES,
+          $sformatf("BIST done after %0d cycles, March C- on every group takes %0d to %0d", core_edge - start,
+                    BIST_MIN_CYCLES, BIST_MAX_CYCLES));
     expect_word(MBIST_STATUS_ADDRESS, 32'h1, '1, "MBIST_STATUS");
     wait_core(200);
     check(mbist_done === 1'b1 && mbist_fail === 1'b0, "BIST outputs changed after the end");

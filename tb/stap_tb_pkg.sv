@@ -45,6 +45,9 @@ package stap_tb_pkg;
   localparam logic [31:0] CTRL_MASK     = 32'h000F_00F1;
   localparam logic [31:0] STATUS_STICKY = 32'h0000_0F06;
 
+  localparam int CARRIER_COS [8] = '{2, 1, -1, -2, -2, -1, 1, 2};
+  localparam int CARRIER_SIN [8] = '{1, 2, 2, 1, -1, -2, -2, -1};
+
   localparam int LINKS = 4;
   localparam int TAPS = 21;
   localparam int CODE_WORDS = 256;
@@ -53,6 +56,10 @@ package stap_tb_pkg;
   localparam int MAX_SAMPLES = 4096;
   localparam int MAX_UPDATES = 64;
   localparam int MAX_DUMPS = 256;
+
+  // March C- makes ten accesses a word, over 256 words, two backgrounds and four groups in turn
+  localparam int BIST_MIN_CYCLES = 4 * 2 * 10 * 256;
+  localparam int BIST_MAX_CYCLES = 21000;
 
   typedef enum int {
     RESPONSE_OKAY,

@@ -263,7 +263,8 @@ check-clocks: $(REPORTS)/clocks.stamp
 
 # Power and IR of the BIST run's activity, to compare with the workload's
 power-mbist: gds
-	signoff run signoff/stap.toml -D power_mode=mbist -D power_run=test=mbist --only power,ir \
+	signoff run signoff/stap.toml -D power_mode=mbist -D power_run=test=mbist \
+	  -D power_from=bist_start_ns -D power_to=bist_end_ns --only power,ir \
 	  -j $(THREADS) --out $(SIGNOFF_OUT)/mbist_power
 
 # The IR figures come from the last whole sign-off run and the BIST power run

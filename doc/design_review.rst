@@ -44,8 +44,8 @@ plusargs), the flow stage or the script that covers it.
      - serious
      - Only ``test_mode`` and ``mbist_mode`` are static. ``scan_en`` is a
        timed input, free in ``shift`` with a 10 ns budget.
-     - ``shift`` mode timing in sign-off; the scan shift simulation on the
-       final netlist
+     - ``shift`` mode timing in sign-off; ``make check-scan``, which
+       shifts and captures through the eight chains of the final netlist
    * - DR-4
      - After BIST or a core reset the covariance RAMs held patterns or stale
        data, so P = 0 and no link ever adapted.
@@ -75,8 +75,9 @@ plusargs), the flow stage or the script that covers it.
        workload's RAM power.
      - serious
      - BIST runs in four groups of four with the sequencers idle.
-     - ``+test=mbist``; the comparison of the ``mbist`` run's power with
-       the workload's is not made yet
+     - ``+test=mbist``; ``make power-mbist`` measures power and IR on the
+       ``mbist`` run's activity, and ``make check-ir`` compares it with
+       the workload's
    * - DR-8
      - Antenna repair came after fill had taken every free site.
      - serious

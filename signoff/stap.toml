@@ -2,10 +2,13 @@ include = "signoff/stap.limits.toml"
 design = "design.json"
 patience = 3
 
-# The workload gives power and IR; make power-mbist sets the BIST run instead
+# The workload's stream gives power and IR; make power-mbist sets the BIST
+# run and its window instead
 [vars]
 power_mode = "func"
 power_run = "test=workload"
+power_from = "stream_start_ns"
+power_to = "stream_end_ns"
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
@@ -109,6 +112,8 @@ load_ff = 10
 [power]
 mode = "$power_mode"
 workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # Clock-domain crossings of the AHB bridge
 [[crossing]]

@@ -7,6 +7,10 @@ EQUIVALENCE_WALL ?= 1800
 MODES := func shift mbist
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# The flow scripts' platform, for its RC rules and layer map
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach size,256x48 256x32 256x64 64x64,$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

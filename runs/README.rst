@@ -19,6 +19,8 @@ Run                        Stage         WNS     TNS     Hold    Overflow  DRC  
 `scan_pins`_               route_global  --      --      --      --        --   --
 `full_clean`_              final         0.142   0.000   0.045   88        0    2,481,551
 `signoff_first`_           sign-off      0.278   0.000   0.006   88        0    2,481,551
+`freeze_build`_            final         0.110   0.000   0.034   151       0    2,478,899
+`signoff_freeze`_          sign-off      0.090   0.000   0.034   151       0    2,478,899
 =========================  ============  ======  ======  ======  ========  ===  ===========
 
 The hold figure of ``place_first`` is at the slow corner with ideal clocks,
@@ -32,6 +34,10 @@ before the clock tree.
 .. _scan_pins: scan_pins.rst
 .. _full_clean: full_clean.rst
 .. _signoff_first: signoff_first.rst
+.. _freeze_build: freeze_build.rst
+.. _signoff_freeze: signoff_freeze.rst
 
-The last whole sign-off run is recorded in `signoff_full <signoff_full.rst>`_.
+The last whole sign-off run is recorded in `signoff_freeze <signoff_freeze.rst>`_, and the one
+before it in `signoff_full <signoff_full.rst>`_. The mutant check's first
+run and the bench's answer to its survivors are in `mutants_index <mutants_index.rst>`_.
 The density fill of the final GDS is recorded in `gds_fill <gds_fill.rst>`_.

@@ -2,6 +2,7 @@
 
 BUILD ?= build/stap
 THREADS ?= 4
+SIGNOFF_JOBS ?= $(THREADS)
 ROUTE_THREADS ?= $(THREADS)
 EQUIVALENCE_WALL ?= 1800
 MODES := func shift mbist
@@ -269,7 +270,7 @@ check-clocks: $(REPORTS)/clocks.stamp
 power-mbist: gds
 	signoff run signoff/stap.toml -D power_mode=mbist -D power_run=test=mbist \
 	  -D power_from=bist_start_ns -D power_to=bist_end_ns --only power,ir \
-	  -j $(THREADS) --out $(SIGNOFF_OUT)/mbist_power
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mbist_power
 
 # The IR figures come from the last whole sign-off run and the BIST power run
 check-ir:
@@ -295,7 +296,7 @@ own-checks-bad: check-floorplan-bad check-reset-x-bad check-mbist-bad check-scan
 # figures to runs/signoff.csv.
 signoff: gds views
 	@status=0; \
-	signoff run signoff/stap.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run signoff/stap.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory power-mbist || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status

@@ -41,3 +41,7 @@ The last whole sign-off run is recorded in `signoff_freeze <signoff_freeze.rst>`
 before it in `signoff_full <signoff_full.rst>`_. The mutant check's first
 run and the bench's answer to its survivors are in `mutants_index <mutants_index.rst>`_.
 The density fill of the final GDS is recorded in `gds_fill <gds_fill.rst>`_.
+
+``signoff.csv`` is written by the sign-off command when ``make signoff``
+runs with ``SIGNOFF_FLAGS=--record``, and later runs are held to it. Do not
+edit it by hand.

@@ -30,3 +30,20 @@ core_clk skew 0.336 ns at the slow corner over 12,033 registers.
 Sign-off's own timing on this layout, with ``--only`` on the timing checks,
 gave setup +0.090 ns and hold +0.034 ns, with every slack, clock,
 electrical, constraint and crossing item passing.
+
+Placed timing of this build, read by ``make timing`` with placement
+parasitics and ideal clocks, is worse than at the first placement::
+
+    TIMING place_detail func setup_wns -0.679 setup_tns -1.493 hold_wns -0.732 hold_tns -705.637
+    TIMING place_detail shift setup_wns 24.458 setup_tns 0.000 hold_wns 0.228 hold_tns 0.000
+
+Three endpoints miss, all ``u_regfile.rdata`` bits behind the register
+read multiplexer, where a ``sg13g2_nor4_1`` drives a long wire (1.40 ns
+for the cell and 0.91 ns for the buffer after it). The placement stage
+repairs against the flow's constraints, in which ``test_mode`` is free, so
+its repair chased paths of -5.5 ns from ``test_mode`` to reset pins and
+left these. The repair after the clock tree closes them (+0.313 ns at the
+tree, +0.090 ns in sign-off). The first placement met +0.070 ns on the
+same floorplan (``place_first``), so the -0.35 ns bar at placement was met
+then and is missed by this build. The flow was not changed for it, because
+the routed layout meets timing in every mode and corner.

@@ -21,6 +21,7 @@ Run                        Stage         WNS     TNS     Hold    Overflow  DRC  
 `signoff_first`_           sign-off      0.278   0.000   0.006   88        0    2,481,551
 `freeze_build`_            final         0.110   0.000   0.034   151       0    2,478,899
 `signoff_freeze`_          sign-off      0.090   0.000   0.034   151       0    2,478,899
+`signoff_release`_         sign-off      0.090   0.000   0.034   151       0    2,478,899
 =========================  ============  ======  ======  ======  ========  ===  ===========
 
 The hold figure of ``place_first`` is at the slow corner with ideal clocks,
@@ -36,6 +37,7 @@ before the clock tree.
 .. _signoff_first: signoff_first.rst
 .. _freeze_build: freeze_build.rst
 .. _signoff_freeze: signoff_freeze.rst
+.. _signoff_release: signoff_release.rst
 
 The last whole sign-off run is recorded in `signoff_freeze <signoff_freeze.rst>`_, and the one
 before it in `signoff_full <signoff_full.rst>`_. The mutant check's first

@@ -102,7 +102,7 @@ $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(call layout_stage,scan_stitch)
 	@grep '^Scan chains\|^  chain\|synchronizer stages' $(LOGS)/scan_stitch.log
 
-$(STAMPS)/place_detail: $(BUILD)/scan_stitch.odb flow/place_detail.tcl flow/settings.tcl $(SDC_FILES) FORCE
+$(STAMPS)/place_detail: $(BUILD)/scan_stitch.odb flow/place_detail.tcl flow/settings.tcl flow/timing.tcl $(SDC_FILES) FORCE
 	$(stamp_inputs)
 $(BUILD)/place_detail.odb: $(STAMPS)/place_detail
 	$(call layout_stage,place_detail)

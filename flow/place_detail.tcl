@@ -1,18 +1,15 @@
 # STAP detailed placement
 
 source flow/settings.tcl
+source flow/timing.tcl
 
-# Read the design and its constraints
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $macro_masters {
-  read_lef $kit_ref/sg13g2_sram/lef/$master.lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+# Read the design and the sign-off modes at both corners. The layout
+# constraints leave the mode pins free, which makes paths from test_mode to
+# the reset pins that no repair can meet; a repair against them spends its
+# effort there and leaves real paths behind (runs/place_modes.rst).
+read_cells
 read_db $build_dir/scan_stitch.odb
-read_sdc $main_sdc
+read_modes
 source $platform_dir/setRC.tcl
 
 # Keep clock gates and the larger flops out of repairs
@@ -24,14 +21,18 @@ foreach {cell port} $tie_cells {
   repair_tie_fanout $cell/$port
 }
 
-# Buffer high fanout nets, scan_en and the resets among them
+# Buffer high fanout nets, scan_en, the mode pins and the resets among them
 estimate_parasitics -placement
-repair_design
+repair_limits
 
-# Repair setup under ideal clocks
+# Repair setup under ideal clocks in every mode
 repair_timing -setup
 
-# Legalize and check
+# Legalize, then repair once more from legal places: the first legalization
+# moves some of the new buffers far from where the repair put them
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -39,8 +40,7 @@ check_placement -verbose
 # Report area and slack
 estimate_parasitics -placement
 report_design_area
-report_wns
-report_tns
+report_slack place_detail
 
 write_db $build_dir/place_detail.odb
 write_def $build_dir/place_detail.def

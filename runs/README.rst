@@ -22,6 +22,8 @@ Run                        Stage         WNS     TNS     Hold    Overflow  DRC  
 `freeze_build`_            final         0.110   0.000   0.034   151       0    2,478,899
 `signoff_freeze`_          sign-off      0.090   0.000   0.034   151       0    2,478,899
 `signoff_release`_         sign-off      0.090   0.000   0.034   151       0    2,478,899
+`place_modes`_             place_detail  0.431   0.000   --      --        --   2,323,629
+`place_modes`_             final         0.372   0.000   0.017   85        0    2,465,176
 =========================  ============  ======  ======  ======  ========  ===  ===========
 
 The hold figure of ``place_first`` is at the slow corner with ideal clocks,
@@ -38,6 +40,7 @@ before the clock tree.
 .. _freeze_build: freeze_build.rst
 .. _signoff_freeze: signoff_freeze.rst
 .. _signoff_release: signoff_release.rst
+.. _place_modes: place_modes.rst
 
 The last whole sign-off run is recorded in `signoff_freeze <signoff_freeze.rst>`_, and the one
 before it in `signoff_full <signoff_full.rst>`_. The mutant check's first

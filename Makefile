@@ -158,7 +158,9 @@ $(BUILD)/final/stap.def: $(STAMPS)/finish
 	@grep '^SLACK' $(LOGS)/finish.log
 
 # Merge the cells' and RAMs' layouts into the final GDS and add density fill
-$(BUILD)/final/stap.gds: $(BUILD)/final/stap.def flow/gds.py
+$(STAMPS)/gds: $(BUILD)/final/stap.def flow/gds.py FORCE
+	$(stamp_inputs)
+$(BUILD)/final/stap.gds: $(STAMPS)/gds
 	@echo "flow: gds"
 	@FINAL_DEF=$(BUILD)/final/stap.def FINAL_GDS=$@ \
 	  klayout -b -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }

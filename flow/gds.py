@@ -28,6 +28,19 @@ METAL_FILL = {
     "vertical": [(2.0, 5.0, 0.6), (1.0, 3.0, 0.45), (1.0, 2.0, 0.45), (1.0, 1.0, 0.45), (1.0, 1.0, 0.45)],
     "horizontal": [(5.0, 2.0, 0.6), (3.0, 1.0, 0.45), (2.0, 1.0, 0.45), (1.0, 1.0, 0.45), (1.0, 1.0, 0.45)],
 }
+# Metal2 to Metal4 carry most of the routing between the RAMs, where boxes
+# on a fixed grid missed most of the free room (runs/gds_fill.rst). They are
+# filled from the free room itself: all that lies clear of drawn metal,
+# keeping only parts at least 1.0 um wide (the kit's least filler width),
+# cut by a grid into pieces of at most 4.9 um (the kit's largest filler
+# width is 5 um). On a 5.5 um pitch, pieces stand 0.6 um apart side by side
+# and 0.9 um apart end to end along the layer's routing direction, so an
+# empty area so filled carries 74.5% metal, under the local limit of 75%.
+FREE_FILL_LAYERS = {"Metal2", "Metal3", "Metal4"}
+FREE_FILL_WIDTH = 1.0
+FREE_FILL_PITCH = 5.5
+FREE_FILL_GAP_ACROSS = 0.6
+FREE_FILL_GAP_ALONG = 0.9
 TOP_METAL_CLEARANCE = 3.0
 TOP_METAL_FILL = [(10.0, 5.0, 3.0), (5.0, 5.0, 3.0)]
 ACTIV_FILL = [(3.4, 3.4, 1.6), (2.0, 2.0, 0.8), (1.0, 1.0, 0.6)]
@@ -134,6 +147,28 @@ def fill(spec, forbidden, sizes):
     return placed.count()
 
 
+def opened(region, width):
+    """The parts of a region at least this wide"""
+    half = um(width / 2)
+    return region.sized(-half).sized(half)
+
+
+def fill_free(spec, forbidden, vertical):
+    """Fill the room left by the forbidden region, in pieces cut by a grid"""
+    pitch = um(FREE_FILL_PITCH)
+    across, along = um(FREE_FILL_GAP_ACROSS), um(FREE_FILL_GAP_ALONG)
+    gap_x, gap_y = (across, along) if vertical else (along, across)
+    room = opened(pya.Region(die_box) - forbidden, FREE_FILL_WIDTH)
+    cuts = pya.Region()
+    for x in range(die_box.left, die_box.right, pitch):
+        cuts.insert(pya.Box(x, die_box.bottom, x + gap_x, die_box.top))
+    for y in range(die_box.bottom, die_box.top, pitch):
+        cuts.insert(pya.Box(die_box.left, y, die_box.right, y + gap_y))
+    pieces = opened(room - cuts, FREE_FILL_WIDTH)
+    top.shapes(layout.layer(*spec)).insert(pieces)
+    return pieces.count()
+
+
 # Keep fill off the die's edge and out of the keep-out
 edge = pya.Region(die_box) - pya.Region(die_box).sized(-um(EDGE_CLEARANCE))
 outside = edge + keepout
@@ -187,7 +222,10 @@ for name, number in METALS.items():
         sizes = TOP_METAL_FILL
     else:
         sizes = METAL_FILL["vertical" if name in VERTICAL else "horizontal"]
-    count = fill((number, FILL), outside + drawn.sized(clearance), sizes)
+    if name in FREE_FILL_LAYERS:
+        count = fill_free((number, FILL), outside + drawn.sized(clearance), name in VERTICAL)
+    else:
+        count = fill((number, FILL), outside + drawn.sized(clearance), sizes)
     if number == 8:
         inside = filler_metal1(clearance + um(0.01)).not_interacting(wiring((number, DRAWING)).sized(clearance))
         top.shapes(layout.layer(number, FILL)).insert(inside)

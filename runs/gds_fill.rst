@@ -33,10 +33,47 @@ column is the kept run, read by the kit's density deck in sign-off. A
 further trial with longer strips and a clearance of 0.43 um raised Metal2
 only to 28.9%, so it was not kept.
 
-Metal2 and Metal3 stay short of 35% because the RAMs, over a quarter of
-the die, carry only their own 36 to 40% on those layers and may take no
-fill, and the logic between them is routed too densely to leave room for
-boxes of 1 um. One 800 um window over the keep-out's corner also stays
-under the local minimum of 25% on Metal2 (rule M2Fil.h), since the keep-out
-takes no fill. TopMetal2 belongs to the chip, so the block has none, and its density
-rule cannot be met inside the block either.
+With those passes Metal2 and Metal3 stayed short of 35%. The reason given
+then was that the logic between the RAMs is routed too densely to leave
+room for boxes of 1 um. A measurement of the ``freeze_build`` GDS showed
+otherwise: outside the RAMs, drawn Metal2 covered only 7.9% and its fill
+17.1%, while 52.8% of that area lay 0.42 um clear of Metal2 in parts at
+least 1 um wide (Metal3: 10.6%, 16.3% and 47.8%). Boxes on a fixed grid
+were lost wherever they touched the clearance of a wire, which is most of
+the room between routes.
+
+Fill from the free room
+-----------------------
+
+Metal2 to Metal4 are now filled from the free room itself: all that lies
+0.45 um clear of drawn metal and outside the RAMs, the keep-out and the
+die's edge, keeping only parts more than 1 um wide, cut by a grid at a
+5.5 um pitch into pieces of at most 4.9 um. Pieces stand 0.6 um apart side
+by side and 0.9 um apart end to end along the layer's routing direction,
+so an empty area so filled carries 74.5% metal, under the local limit of
+75%. Three grids were tried on the ``freeze_build`` layout, each on Metal2
+and Metal3 alone, as printed by the GDS stage:
+
+=====================================  ======  ======
+Pitch and gaps (um)                    Metal2  Metal3
+=====================================  ======  ======
+5.0, 0.8 both ways                     36.9%   36.7%
+5.0, 0.6 both ways (77% when empty)    39.0%   38.5%
+5.5 x 3.3, 0.6 both ways               37.4%   37.2%
+5.5, 0.6 side by side, 0.9 end to end  38.4%   37.8%
+=====================================  ======  ======
+
+The last was kept, since the second would exceed 75% in an empty window.
+On the layout of ``place_modes`` the GDS stage prints Metal1 42.4%, Metal2
+38.4%, Metal3 37.8%, Metal4 44.2%, Metal5 38.1%, TopMetal1 31.8% and Activ
+35.1%. A scan of every 800 um window inside the die, at a 50 um step,
+found at least 31.0% on Metal2, 31.6% on Metal3 and 37.7% on Metal4, all
+in the window at the keep-out's corner, (1577, 785) to (2377, 1585). These
+are the GDS stage's and the scan's own figures; sign-off's density deck
+gives the judged ones (``signoff_fill``).
+
+TopMetal2 belongs to the chip, so the block has none, and its global
+density rule (TM2.c) cannot be met inside the block. It stands in
+``signoff/pending`` as a fault of the check for a block, and
+``make check-layers`` shows that the block draws nothing on TopVia2 or
+TopMetal2.

@@ -26,7 +26,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
 .PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail \
-  spares cts decap route_global route_detail eco finish gds views signoff ci \
+  spares cts decap route_global route_detail eco finish gds views signoff ci check-layers \
   own-checks own-checks-bad check-layout check-spares check-decap check-clocks check-ir power-mbist \
   flow-ci design-checks timing check-floorplan check-floorplan-bad equivalence picture FORCE
 
@@ -278,7 +278,11 @@ power-mbist: gds
 check-ir:
 	python3 scripts/check_ir.py $(SIGNOFF_OUT)/full/report.json --mbist $(SIGNOFF_OUT)/mbist_power/report.json
 
-own-checks: check-layout check-spares check-decap check-clocks check-ir check-reset-x check-mbist check-scan
+# The chip's layers: nothing on TopVia2 or TopMetal2
+check-layers: $(BUILD)/final/stap.gds
+	python3 scripts/check_layers.py $(BUILD)/final/stap.gds
+
+own-checks: check-layout check-spares check-decap check-clocks check-ir check-layers check-reset-x check-mbist check-scan
 
 # The cases in tests/cases break each check on purpose
 define must_fail
@@ -292,6 +296,9 @@ own-checks-bad: check-floorplan-bad check-reset-x-bad check-mbist-bad check-scan
 	$(call must_fail,check-clocks,python3 scripts/check_clocks.py tests/cases/clocks_bad.txt)
 	$(call must_fail,check-ir,python3 scripts/check_ir.py tests/cases/ir_bad.json)
 	$(call must_fail,check-ir-mbist,python3 scripts/check_ir.py tests/cases/ir_bad.json --mbist tests/cases/ir_mbist_bad.json)
+	@mkdir -p $(BUILD)
+	@python3 scripts/write_gds_case.py $(BUILD)/layers_bad.gds
+	$(call must_fail,check-layers,python3 scripts/check_layers.py $(BUILD)/layers_bad.gds)
 
 # Sign-off of the filled layout, then the checks of our own. Every part runs,
 # and any failure fails the target. SIGNOFF_FLAGS=--record writes the run's

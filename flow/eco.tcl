@@ -39,15 +39,18 @@ proc cell_states {} {
 # so the database is written only between routing and extraction.
 write_db $build_dir/eco.odb
 
-# Repair in rounds until nothing is left. Each round aims past zero, since
+# Repair in rounds until nothing is left: setup, hold, antennas and the
+# slew and load limits on the extracted wires. Each round aims past zero, since
 # the rerouted wires come out a little longer than their estimates.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_parasitics -for_timing
   set setup [worst_of -max]
   set hold [worst_of -min]
   set antennas [check_antennas]
-  puts [format "ECO round %d found setup %.3f, hold %.3f, %d antenna violations" $round $setup $hold $antennas]
-  if {$setup >= 0 && $hold >= 0 && $antennas == 0} break
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "ECO round %d found setup %.3f, hold %.3f, %d antenna violations, %d slew and load violations" \
+    $round $setup $hold $antennas $limits]
+  if {$setup >= 0 && $hold >= 0 && $antennas == 0 && $limits == 0} break
 
   # Repair on the extracted wires, with the fill cells out of the way. The
   # decap has the same cell class as the fill cells, so they are removed by name.

@@ -38,6 +38,7 @@ METAL_FILL = {
 # empty area so filled carries 74.5% metal, under the local limit of 75%.
 FREE_FILL_LAYERS = {"Metal2", "Metal3", "Metal4"}
 FREE_FILL_WIDTH = 1.0
+FREE_FILL_SPACE = 0.42
 FREE_FILL_PITCH = 5.5
 FREE_FILL_GAP_ACROSS = 0.6
 FREE_FILL_GAP_ALONG = 0.9
@@ -165,8 +166,24 @@ def fill_free(spec, forbidden, vertical):
     for y in range(die_box.bottom, die_box.top, pitch):
         cuts.insert(pya.Box(die_box.left, y, die_box.right, y + gap_y))
     pieces = opened(room - cuts, FREE_FILL_WIDTH)
+    # Opening leaves necks and corners where two squares meet on a diagonal,
+    # under the least filler width or space there. Each piece that breaks
+    # either rule is left out whole, which cannot break a rule elsewhere.
+    pieces = pieces.not_interacting(filler_markers(pieces))
+    if not filler_markers(pieces).is_empty():
+        print("Fill %s: pieces still break the filler width or space" % spec[0])
+        sys.exit(1)
     top.shapes(layout.layer(*spec)).insert(pieces)
     return pieces.count()
+
+
+def filler_markers(pieces):
+    """Places where fill pieces are under the kit's least filler width or
+    space (Euclidean, as the kit's rules measure them)"""
+    found = pieces.width_check(um(FREE_FILL_WIDTH))
+    found += pieces.isolated_check(um(FREE_FILL_SPACE))
+    found += pieces.notch_check(um(FREE_FILL_SPACE))
+    return found.polygons(um(0.01))
 
 
 # Keep fill off the die's edge and out of the keep-out

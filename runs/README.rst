@@ -23,7 +23,8 @@ Run                        Stage         WNS     TNS     Hold    Overflow  DRC  
 `signoff_freeze`_          sign-off      0.090   0.000   0.034   151       0    2,478,899
 `signoff_release`_         sign-off      0.090   0.000   0.034   151       0    2,478,899
 `place_modes`_             place_detail  0.431   0.000   --      --        --   2,323,629
-`place_modes`_             final         0.372   0.000   0.017   85        0    2,465,176
+`place_modes`_             final         0.381   0.000   0.050   85        0    2,466,323
+`signoff_fill`_            sign-off      0.232   0.000   0.048   85        0    2,466,323
 =========================  ============  ======  ======  ======  ========  ===  ===========
 
 The hold figure of ``place_first`` is at the slow corner with ideal clocks,
@@ -41,9 +42,10 @@ before the clock tree.
 .. _signoff_freeze: signoff_freeze.rst
 .. _signoff_release: signoff_release.rst
 .. _place_modes: place_modes.rst
+.. _signoff_fill: signoff_fill.rst
 
-The last whole sign-off run is recorded in `signoff_freeze <signoff_freeze.rst>`_, and the one
-before it in `signoff_full <signoff_full.rst>`_. The mutant check's first
+The last whole sign-off run is recorded in `signoff_fill <signoff_fill.rst>`_, and earlier
+ones in `signoff_release <signoff_release.rst>`_ and `signoff_freeze <signoff_freeze.rst>`_. The mutant check's first
 run and the bench's answer to its survivors are in `mutants_index <mutants_index.rst>`_.
 The density fill of the final GDS is recorded in `gds_fill <gds_fill.rst>`_.
 

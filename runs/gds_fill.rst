@@ -64,13 +64,22 @@ Pitch and gaps (um)                    Metal2  Metal3
 =====================================  ======  ======
 
 The last was kept, since the second would exceed 75% in an empty window.
-On the layout of ``place_modes`` the GDS stage prints Metal1 42.4%, Metal2
-38.4%, Metal3 37.8%, Metal4 44.2%, Metal5 38.1%, TopMetal1 31.8% and Activ
-35.1%. A scan of every 800 um window inside the die, at a 50 um step,
-found at least 31.0% on Metal2, 31.6% on Metal3 and 37.7% on Metal4, all
-in the window at the keep-out's corner, (1577, 785) to (2377, 1585). These
-are the GDS stage's and the scan's own figures; sign-off's density deck
-gives the judged ones (``signoff_fill``).
+
+The first sign-off of this fill (``signoff_fill``) passed every density
+rule but TM2.c, and failed the filler width and space rules: opening the
+room by a 1 um square leaves necks and corners where two squares meet on a
+diagonal (2,058 width and 1,367 space markers on Metal2, fewer on Metal3
+and Metal4). The stage now leaves out every piece that breaks either rule,
+measured as the kit measures them, and stops if any marker remains.
+
+On the final layout of ``place_modes`` (after its ECO round) the GDS stage
+prints Metal1 42.4%, Metal2 37.9%, Metal3 37.6%, Metal4 44.0%, Metal5
+38.1%, TopMetal1 31.9% and Activ 35.1%. A scan of every 800 um window
+inside the die, at a 50 um step, found at least 30.8% on Metal2, 31.5% on
+Metal3 and 37.6% on Metal4, all in the window at the keep-out's corner,
+(1577, 785) to (2377, 1585). These are the GDS stage's and the scan's own
+figures; the sign-off command's density deck gives the judged ones
+(``signoff_fill``).
 
 TopMetal2 belongs to the chip, so the block has none, and its global
 density rule (TM2.c) cannot be met inside the block. It stands in

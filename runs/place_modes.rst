@@ -37,7 +37,7 @@ place_detail   +0.431       0.000     --               ideal clocks, ``make timi
 cts            +0.367       0.000     +0.024           116 spare groups before it
 global route   +0.481       0.000     +0.041           85 tracks over on 72 gcell edges
 detailed       +0.372       0.000     +0.017           0 violations, 0 antennas
-eco            +0.372       0.000     +0.017           nothing left to repair
+eco            +0.381       0.000     +0.050           one round, for two slew misses
 =============  ===========  ========  ===============  ==================================
 
 The placed ``func`` figure at the slow corner, read by ``make timing`` with
@@ -47,7 +47,13 @@ placement parasitics and ideal clocks::
     TIMING place_detail shift setup_wns 20.254 setup_tns 0.000 hold_wns 0.228 hold_tns 0.000
 
 Its worst path is now the carrier NCO's phase adder of link 3 (+0.43 ns).
-The placed hold figure is with ideal clocks, before the tree. The design
-area is 2,323,629 um2 at placement and 2,465,176 um2 at the end. The final
-setup slack in the flow is 0.26 ns better than that of ``freeze_build``,
-and the hold slack at the fast corner 0.017 ns worse.
+The placed hold figure is with ideal clocks, before the tree.
+
+The first sign-off of this layout (``make signoff`` in the working tree)
+failed the slew limit at the slow corner on two pins of one net, an
+``sg13g2_a22oi_1`` driving 440 um of wire to an ``sg13g2_nand4_1`` (3.33 ns
+against 2.51 ns; the flow's extraction read 2.94 ns). The ECO stage then
+looked only at setup, hold and antennas, and passed the routed database on.
+It now also counts slew and load violations, and its one round buffered
+the net and repaired hold to its margin, for the figures in the table. The
+design area is 2,323,629 um2 at placement and 2,466,323 um2 at the end.

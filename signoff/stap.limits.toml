@@ -113,3 +113,9 @@ max = 1152
 [[goal]]
 figure = "bench_adapt_interval_cycles"
 max = 4608
+
+# Outline at RTL freeze: 52% utilization of the area left by the macros, their
+# halos and the keep-out gives a die of 2,376 x 1,584 um on the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 3763584

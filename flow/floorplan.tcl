@@ -68,14 +68,16 @@ set hold_area [expr {$hold_repair_bits * $hold_cells_per_bit * [master_area $hol
 set cell_area [expr {$cell_area + $hold_area}]
 set logic_per_register [expr {$cell_area / $register_area}]
 
-# Solve W * H - halos - (H / 4)^2 = cells / utilization with W = 1.5 H
+# Solve W * H - halos - (H / 4)^2 = cells / utilization with W = 1.5 H. The
+# derived outline is printed as a check only; the die is the fixed one of
+# the settings.
 set free_needed [expr {$cell_area / $target_utilization}]
 set shape [expr {$aspect_ratio - $keepout_share * $keepout_share}]
 set exact_height [expr {sqrt(($free_needed + $halo_area) / $shape)}]
 set steps [expr {round($exact_height / $die_step_y)}]
-set die_width [expr {$steps * $die_step_x}]
-set die_height [expr {$steps * $die_step_y}]
-set keepout_side [expr {$keepout_share * $die_height}]
+set derived_width [expr {$steps * $die_step_x}]
+set derived_height [expr {$steps * $die_step_y}]
+set derived_keepout [expr {$keepout_share * $derived_height}]
 set free_area [expr {$die_width * $die_height - $halo_area - $keepout_side * $keepout_side}]
 
 # Print the derivation
@@ -86,7 +88,8 @@ puts [format "  standard cells                 %12.0f um2" $cell_area]
 puts [format "  macros                         %12.0f um2, %.0f with %.0f um halos" $macro_area $halo_area $macro_halo]
 puts [format "  free area needed at %.0f%%       %12.0f um2" [expr {100 * $target_utilization}] $free_needed]
 puts [format "  height sqrt((free + halos) / (%.2f - %.4f)) = %.1f um" $aspect_ratio [expr {$keepout_share * $keepout_share}] $exact_height]
-puts [format "  outline %.2f x %.2f um, keep-out %.2f um square" $die_width $die_height $keepout_side]
+puts [format "  derived outline %.2f x %.2f um, keep-out %.2f um square (not used)" $derived_width $derived_height $derived_keepout]
+puts [format "  fixed outline %.2f x %.2f um, keep-out %.2f um square" $die_width $die_height $keepout_side]
 puts [format "  utilization %.1f%% of %.0f um2" [expr {100 * $cell_area / $free_area}] $free_area]
 
 # Make the die, rows and tracks

@@ -425,3 +425,31 @@ chain ends on the first stage of a synchronizer. Clock gates are
 ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with ``SCE`` on
 ``scan_en``. In ``test_mode`` the reset synchronizers are bypassed and the
 RAMs are disabled.
+
+Memory bypass
+~~~~~~~~~~~~~
+
+A disabled RAM gives no known read data, so in ``test_mode`` each wrapper's
+capture register loads a function of the RAM's registered inputs in place
+of ``A_DOUT``. Bit *i* of the capture register loads the XOR of bit *i* of
+the write data, bit *i* of the write mask (all ones in a wrapper without a
+mask) and bit *i* of a fold word. The fold word holds the RAM's own port
+and the BIST port at fixed positions, with zeros elsewhere:
+
+=====================================  ====================================
+Fold bits                              Register
+=====================================  ====================================
+0 to *A* - 1                           address
+*A*                                    request
+*A* + 1                                write select
+16 to 15 + *A*                         BIST address
+16 + *A*                               BIST request
+17 + *A*                               BIST write select
+18 + *A* and 19 + *A*                  BIST background
+=====================================  ====================================
+
+*A* is the RAM's address width (8, or 6 for the weight RAMs). Every RAM is
+at least 32 bits wide, so no fold bit is lost. In capture every bit of every
+chain is then known, and both the logic that drives a RAM and the logic fed
+by its read data are observed. In ``func`` and ``mbist`` the capture
+register loads ``A_DOUT`` as before.

@@ -15,10 +15,9 @@ module regfile_config #(
   logic enable;
   logic gated_clk;
 
-  // Open the gate during reset
-  // A two-state simulator sees no falling reset edge at time zero, so the
-  // register must be clocked while rst_n is low to take its reset value.
-  assign enable = load || !rst_n;
+  // The register takes its reset value asynchronously, so the gate opens
+  // only to load
+  assign enable = load;
 
   clock_gate u_clock_gate (
     .clk(clk),

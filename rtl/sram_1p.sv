@@ -123,9 +123,32 @@ module sram_1p #(
     );
   end
 
+  // Memory bypass for scan capture. In test_mode the macro is disabled, so
+  // its output holds no known value. The capture register then loads its
+  // RAM's registered inputs instead: the write data, with the write mask,
+  // the address, the request, the write select and the BIST port's inputs
+  // folded in by XOR at fixed bit positions. Both the cones that drive the
+  // RAM and the logic behind the capture register are observed in capture.
+  localparam int BIST_FOLD = 16;
+  logic [WIDTH-1:0] bypass_fold;
+  logic [WIDTH-1:0] bypass_data;
+
+  always_comb begin
+    bypass_fold = '0;
+    bypass_fold[ADDR_BITS-1:0] = addr_q;
+    bypass_fold[ADDR_BITS] = request_q;
+    bypass_fold[ADDR_BITS+1] = write_q;
+    bypass_fold[BIST_FOLD+ADDR_BITS-1:BIST_FOLD] = bist_addr_q;
+    bypass_fold[BIST_FOLD+ADDR_BITS] = bist_request_q;
+    bypass_fold[BIST_FOLD+ADDR_BITS+1] = bist_write_q;
+    bypass_fold[BIST_FOLD+ADDR_BITS+3:BIST_FOLD+ADDR_BITS+2] = bist_background_q;
+  end
+
+  assign bypass_data = wdata_q ^ wmask_q ^ bypass_fold;
+
   // Capture read data at the pins
   always_ff @(posedge clk) begin
-    rdata <= ram_dout;
+    rdata <= test_mode ? bypass_data : ram_dout;
   end
 
   // Compare slice, aligned with the capture register

@@ -16,7 +16,8 @@ SCAN_CHECK = python3 scripts/scan_chains.py $(SCAN_CHAINS) --simulator "$(SIMULA
 $(SCAN_CHAINS): $(BUILD)/scan_stitch.odb
 
 # Shift through every chain of both netlists and compare the capture of the
-# final netlist with that of detailed placement
+# final netlist with that of detailed placement. Every captured bit must be
+# known.
 check-scan: $(SCAN_CHAINS) $(BUILD)/final/stap.def $(PLACED_NETLIST)
 	@$(SCAN_CHECK) --out $(SCAN_SIM) --netlist final=$(BUILD)/final/stap.v --netlist place_detail=$(PLACED_NETLIST)
 
@@ -39,3 +40,4 @@ check-scan-bad: $(SCAN_CHAINS) $(PLACED_NETLIST)
 	$(call scan_must_fail,scan_chain_drop,chain 3 measures)
 	$(call scan_must_fail,scan_chain_swap,chain 5 position 200 missed)
 	$(call scan_must_fail,scan_capture_edit,capture pattern 1 differs)
+	$(call scan_must_fail,scan_capture_unknown,place_detail_edited: 1 unknown bits in capture)

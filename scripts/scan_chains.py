@@ -44,8 +44,9 @@ def read_chains(path):
 
 def apply_case(chains, path):
     """Edits that make a bad case: 'drop CHAIN POSITION' and 'swap CHAIN
-    POSITION POSITION' change the chain order, and 'invert-d CHAIN' inverts
-    the D input of one flop of that chain in a copy of the netlist"""
+    POSITION POSITION' change the chain order, 'invert-d CHAIN' inverts
+    the D input of one flop of that chain in a copy of the netlist, and
+    'unknown-d CHAIN' ties it to an unknown value there"""
     chains = [(index, clock, list(names)) for index, clock, names in chains]
     inverted = []
     edits = 0
@@ -67,7 +68,9 @@ def apply_case(chains, path):
             names[first], names[second] = names[second], names[first]
             print("scan: case swaps positions %d and %d of chain %d" % (first, second, chain))
         elif words[0] == "invert-d" and len(numbers) == 1:
-            inverted.append(numbers[0])
+            inverted.append(("invert", numbers[0]))
+        elif words[0] == "unknown-d" and len(numbers) == 1:
+            inverted.append(("unknown", numbers[0]))
         else:
             raise ValueError("%s line %d is not an edit" % (path, number))
         edits += 1
@@ -120,6 +123,27 @@ def invert_flop_input(text, chain):
         return text[:gate_match.start(1)] + edited + text[gate_match.end():]
     raise ValueError("chain %d has no flop on %s with a gate of %s on its D input"
                      % (index, clock, ", ".join(sorted(COMPLEMENTS))))
+
+
+def unknown_flop_input(text, chain):
+    """Tie the D input of the first flop in the chain with a clock straight
+    from its port to an unknown value, as a RAM capture register without
+    its bypass would load in test_mode"""
+    index, clock, names = chain
+    instances = {}
+    for match in INSTANCE.finditer(text):
+        instances[match.group(2).lstrip("\\")] = match
+    for flop in names:
+        match = instances.get(flop)
+        if match is None:
+            continue
+        pins = dict((pin, net.strip()) for pin, net in CONNECTION.findall(match.group(3)))
+        if pins.get("CLK") != clock or "D" not in pins:
+            continue
+        body = re.sub(r"\.D\(\s*(\\\S+\s|[^()\s]+)\s*\)", ".D(1'bx)", match.group(3), count=1)
+        print("scan: case ties the D input of %s in chain %d to an unknown value" % (flop, index))
+        return text[:match.start(3)] + body + text[match.end(3):]
+    raise ValueError("chain %d has no flop on %s with a D input" % (index, clock))
 
 
 def write_bench_data(chains, folder, patterns, seed):
@@ -287,7 +311,9 @@ def compare_captures(results, chains, patterns):
 
 
 def report_unknowns(label, result, chains, patterns):
-    """Count the unknown captured bits and name the registers that hold them"""
+    """Count the unknown captured bits and name the registers that hold
+    them. Every captured bit must be known, since the RAM capture registers
+    load their bypass in test_mode."""
     groups = {}
     count = 0
     for pattern in range(1, patterns + 1):
@@ -301,6 +327,9 @@ def report_unknowns(label, result, chains, patterns):
     print("scan: %s netlist, %d unknown bits in %d capture patterns" % (label, count, patterns))
     for group in sorted(groups):
         print("scan:   %-60s %5d" % (group, groups[group]))
+    if count:
+        return ["%s: %d unknown bits in capture, in %d registers" % (label, count, len(groups))]
+    return []
 
 
 def main():
@@ -343,8 +372,11 @@ def main():
         label, netlist = netlists[0]
         try:
             text = open(netlist).read()
-            for chain in inverted:
-                text = invert_flop_input(text, chains[chain])
+            for kind, chain in inverted:
+                if kind == "invert":
+                    text = invert_flop_input(text, chains[chain])
+                else:
+                    text = unknown_flop_input(text, chains[chain])
         except (OSError, ValueError, IndexError) as error:
             print("FAIL %s" % error)
             print("scan check: fail")
@@ -361,10 +393,9 @@ def main():
             continue
         sources = [os.path.join(args.out, "scan_chains_pkg.sv"), os.path.join(args.out, "scan_chain_map.sv"),
                    args.bench, netlist] + args.models
-        for source in sources:
-            if not os.path.isfile(source):
-                failures.append("%s: %s is missing" % (label, source))
-        if failures:
+        missing = ["%s: %s is missing" % (label, source) for source in sources if not os.path.isfile(source)]
+        if missing:
+            failures += missing
             continue
         command = shlex.split(args.simulator) + sources
         log_path = os.path.join(args.out, "%s.log" % label)
@@ -376,7 +407,7 @@ def main():
             continue
         failures += judge_log(label, result, chains, args.patterns, status)
         if result["captures"]:
-            report_unknowns(label, result, chains, args.patterns)
+            failures += report_unknowns(label, result, chains, args.patterns)
         results.append((label, result))
 
     # Compare the capture of each netlist with the first

@@ -10,6 +10,8 @@ SYNTHESIS = $(GATESYN) tools/synth.tcl
 # Layout runs one stage script and exits. Detailed routing may take more
 # threads than the other stages.
 LAYOUT = $(LAYPNR) -threads $(THREADS) -exit
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 LAYOUT_ROUTE = $(LAYPNR) -threads $(ROUTE_THREADS) -exit
 
 # Equivalence: $(1) is the proof folder, with its inputs in $(1)/in

@@ -102,7 +102,7 @@ $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(call layout_stage,scan_stitch)
 	@grep '^Scan chains\|^  chain\|synchronizer stages' $(LOGS)/scan_stitch.log
 
-$(STAMPS)/place_detail: $(BUILD)/scan_stitch.odb flow/place_detail.tcl flow/settings.tcl flow/timing.tcl $(SDC_FILES) FORCE
+$(STAMPS)/place_detail: $(BUILD)/scan_stitch.odb flow/place_detail.tcl flow/settings.tcl flow/timing.tcl $(LAYOUT_HOOKS) $(SDC_FILES) FORCE
 	$(stamp_inputs)
 $(BUILD)/place_detail.odb: $(STAMPS)/place_detail
 	$(call layout_stage,place_detail)
@@ -110,7 +110,7 @@ $(BUILD)/place_detail.odb: $(STAMPS)/place_detail
 $(BUILD)/place_detail.def: $(BUILD)/place_detail.odb
 
 # Back end, in the order that keeps free sites for each insertion
-BACK_END_TCL := flow/settings.tcl flow/timing.tcl
+BACK_END_TCL := flow/settings.tcl flow/timing.tcl $(LAYOUT_HOOKS)
 
 $(STAMPS)/spares: $(BUILD)/place_detail.odb flow/spares.tcl flow/settings.tcl FORCE
 	$(stamp_inputs)

@@ -39,9 +39,10 @@ proc cell_states {} {
 # so the database is written only between routing and extraction.
 write_db $build_dir/eco.odb
 
-# Repair in rounds until nothing is left: setup, hold, antennas and the
-# slew and load limits on the extracted wires. Each round aims past zero, since
-# the rerouted wires come out a little longer than their estimates.
+# Repair in rounds until nothing is left: setup under its margin, hold,
+# antennas and the slew and load limits on the extracted wires. Setup keeps
+# the margin that sign-off's heavier wires take, and each round aims past it,
+# since the rerouted wires come out a little longer than their estimates.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_parasitics -for_timing
   set setup [worst_of -max]
@@ -50,7 +51,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "ECO round %d found setup %.3f, hold %.3f, %d antenna violations, %d slew and load violations" \
     $round $setup $hold $antennas $limits]
-  if {$setup >= 0 && $hold >= 0 && $antennas == 0 && $limits == 0} break
+  if {$setup >= $setup_margin && $hold >= 0 && $antennas == 0 && $limits == 0} break
 
   # Repair on the extracted wires, with the fill cells out of the way. The
   # decap has the same cell class as the fill cells, so they are removed by name.

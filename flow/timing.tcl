@@ -35,6 +35,11 @@ proc read_modes {} {
     set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins */A_CLK]
   }
   set_mode [lindex $modes 0]
+
+  # Apply the layout tool's own repair settings
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+  }
 }
 
 # Print setup and hold in each mode and corner

@@ -122,9 +122,12 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # Shorten the rows that run into the keep-out, and those just below it,
-# whose rails could not reach a strap past the keep-out's edge
+# whose rails could not reach a strap past the keep-out's edge. The rows
+# beside the keep-out end two sites short of it, because the cells' wells
+# and implants reach up to 0.24 um past their outlines.
 set site_width [expr {round($track_pitch_x * $dbu)}]
 set row_limit [expr {[lindex $keepout_box 1] - round($keepout_row_margin * $dbu)}]
+set row_end [expr {[lindex $keepout_box 0] - 2 * $site_width}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $row_limit || [$box xMax] <= [lindex $keepout_box 0]} continue
@@ -132,7 +135,7 @@ foreach row [$block getRows] {
   set site [$row getSite]
   set name [$row getName]
   set orient [$row getOrient]
-  set count [expr {([lindex $keepout_box 0] - [lindex $origin 0]) / $site_width}]
+  set count [expr {($row_end - [lindex $origin 0]) / $site_width}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $count $site_width
 }

@@ -140,7 +140,7 @@ def fill(spec, forbidden, sizes):
                                        pya.Vector(pitch_x, 0), pya.Vector(0, pitch_y),
                                        die_box.width() // pitch_x + 1, die_box.height() // pitch_y + 1))
         boxes = pya.Region(array.begin_shapes_rec(layer))
-        boxes = boxes.not_interacting(forbidden + placed.sized(um(space)))
+        boxes = boxes.not_interacting(forbidden + placed.sized(um(space))).inside(inner_die)
         layout.delete_cell(array.cell_index())
         layout.delete_cell(tile.cell_index())
         top.shapes(layer).insert(boxes)
@@ -186,8 +186,10 @@ def filler_markers(pieces):
     return found.polygons(um(0.01))
 
 
-# Keep fill off the die's edge and out of the keep-out
-edge = pya.Region(die_box) - pya.Region(die_box).sized(-um(EDGE_CLEARANCE))
+# Keep fill off the die's edge and out of the keep-out. The grid of each
+# fill pass runs past the die, so a box is kept only inside the inner die.
+inner_die = pya.Region(die_box).sized(-um(EDGE_CLEARANCE))
+edge = pya.Region(die_box) - inner_die
 outside = edge + keepout
 
 # Find the outlines of the RAMs and of all cells, and the fill cells' places

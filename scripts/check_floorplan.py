@@ -112,7 +112,7 @@ def main():
 
     halo = float(settings["macro_halo"])
     die_width, die_height = die[2] - die[0], die[3] - die[1]
-    side = float(settings["keepout_share"]) * die_height
+    side = float(settings["keepout_side"])
     keepout = (die[2] - side, die[3] - side, die[2], die[3])
     print("checking %s: die %.2f x %.2f um, keep-out %.2f um square" % (args.def_file, die_width, die_height, side))
 

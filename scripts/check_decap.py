@@ -13,6 +13,21 @@ DECAP = re.compile(r"^sg13g2_decap_")
 NOT_COUNTED = re.compile(r"^(sg13g2_fill_|RM_IHPSG13_)")
 
 
+def decap_share(components, sizes):
+    """Decap cells, their area and the area of the other standard cells"""
+    decap_area, cell_area, decap_count = 0.0, 0.0, 0
+    for master, x, y, orient in components.values():
+        if NOT_COUNTED.match(master):
+            continue
+        width, height = sizes[master]
+        if DECAP.match(master):
+            decap_area += width * height
+            decap_count += 1
+        else:
+            cell_area += width * height
+    return decap_count, decap_area, cell_area
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -24,16 +39,7 @@ def main():
     components = read_def(args.def_file)[2]
 
     # Sum decap and the other standard cells
-    decap_area, cell_area, decap_count = 0.0, 0.0, 0
-    for master, x, y, orient in components.values():
-        if NOT_COUNTED.match(master):
-            continue
-        width, height = sizes[master]
-        if DECAP.match(master):
-            decap_area += width * height
-            decap_count += 1
-        else:
-            cell_area += width * height
+    decap_count, decap_area, cell_area = decap_share(components, sizes)
     share = decap_area / cell_area if cell_area else 0.0
     print("decap: %d cells, %.0f um2, %.2f%% of %.0f um2 of standard cells (least %.0f%%)"
           % (decap_count, decap_area, 100 * share, cell_area, 100 * LEAST_SHARE))

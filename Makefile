@@ -166,17 +166,21 @@ $(BUILD)/final/stap.gds: $(STAMPS)/gds
 	  klayout -b -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@grep '^Fill\|^Wrote' $(LOGS)/gds.log
 
-# Hand-off views: the constraints, LEF and netlist, then each corner's timing
-# model and parasitics in a session of its own
+# Hand-off views: the constraints, LEF and netlists, then each corner's timing
+# model and parasitics in a session of its own, and the filled GDS
 VIEWS := constraints slow typical fast
 
-$(BUILD)/views/stamp: $(BUILD)/final/stap.def flow/views.tcl flow/settings.tcl $(SDC_FILES)
+$(BUILD)/views/stamp: $(BUILD)/final/stap.def $(BUILD)/final/stap.gds flow/views.tcl flow/settings.tcl \
+  scripts/lef_outline.py $(SDC_FILES)
 	@mkdir -p $(BUILD)/views
 	@for view in $(VIEWS); do \
 	  echo "flow: views, $$view"; \
 	  VIEW=$$view $(LAYOUT) flow/views.tcl > $(LOGS)/views_$$view.log 2>&1 \
 	    || { tail -20 $(LOGS)/views_$$view.log; exit 1; }; \
 	done
+	@python3 scripts/lef_outline.py $(BUILD)/abstract.lef $(BUILD)/views/stap.lef > $(LOGS)/views_lef.log 2>&1 \
+	  || { cat $(LOGS)/views_lef.log; exit 1; }
+	@cp $(BUILD)/final/stap.gds $(BUILD)/views/stap.gds
 	@ls $(BUILD)/views
 	@touch $@
 

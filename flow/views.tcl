@@ -27,8 +27,15 @@ if {$view eq "constraints"} {
     set_propagated_clock [all_clocks]
     write_sdc -mode $mode $view_dir/stap_$mode.sdc
   }
-  write_abstract_lef -bloat_occupied_layers $view_dir/stap.lef
-  write_verilog $view_dir/stap.v
+
+  # Write the abstract outside the hand-off folder. It blocks every used layer
+  # over the whole die, and scripts/lef_outline.py then cuts out the PLL corner
+  # and TopMetal2, which the writer cannot leave free.
+  write_abstract_lef -bloat_occupied_layers $build_dir/abstract.lef
+
+  # Write the netlist without and with the physical cells
+  write_verilog -remove_cells [concat $filler_cells $decap_cells $antenna_cell] $view_dir/stap.v
+  write_verilog -include_pwr_gnd $view_dir/stap_physical.v
   exit
 }
 

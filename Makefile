@@ -325,3 +325,4 @@ ci:
 # Simulations of the layout's netlists
 include mk/netlist.mk
 include mk/scan.mk
+include mk/views.mk

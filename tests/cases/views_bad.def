@@ -1,5 +1,6 @@
 # Ports of the bad view cases: the LEF and Liberty checks compare the pins of
-# lef_bad.lef and liberty_bad.lib with these.
+# lef_bad.lef and liberty_bad.lib with these, and the spare and IR table must
+# fail on its single VDD tap.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -278,7 +278,8 @@ power-mbist: gds
 check-ir:
 	python3 scripts/check_ir.py $(SIGNOFF_OUT)/full/report.json --mbist $(SIGNOFF_OUT)/mbist_power/report.json
 
-# The chip's layers: nothing on TopVia2 or TopMetal2
+# The chip's layers and the keep-out: nothing on TopVia2 or TopMetal2,
+# nothing inside the keep-out and nothing beyond the die
 check-layers: $(BUILD)/final/stap.gds
 	python3 scripts/check_layers.py $(BUILD)/final/stap.gds
 
@@ -290,6 +291,16 @@ define must_fail
 	@if $(2); then echo "$(1): the check passed a bad case"; exit 1; else echo "$(1): failed as it must"; fi
 endef
 
+# A case that must fail with exactly the reasons in the file $(3)
+define must_fail_for
+	@echo "$(1): a case that must fail"
+	@$(2) > $(BUILD)/$(1).log 2>&1; status=$$?; cat $(BUILD)/$(1).log; \
+	if [ $$status -eq 0 ]; then echo "$(1): the check passed a bad case"; exit 1; fi; \
+	if ! grep 'check: fail' $(BUILD)/$(1).log | diff $(3) -; then \
+	  echo "$(1): the check failed, but not for the reasons in $(3)"; exit 1; fi; \
+	echo "$(1): failed as it must, for the reasons in $(3)"
+endef
+
 own-checks-bad: check-floorplan-bad check-reset-x-bad check-mbist-bad check-scan-bad
 	$(call must_fail,check-spares,python3 scripts/check_spares.py tests/cases/spares_bad.def)
 	$(call must_fail,check-decap,python3 scripts/check_decap.py tests/cases/decap_bad.def)
@@ -297,8 +308,10 @@ own-checks-bad: check-floorplan-bad check-reset-x-bad check-mbist-bad check-scan
 	$(call must_fail,check-ir,python3 scripts/check_ir.py tests/cases/ir_bad.json)
 	$(call must_fail,check-ir-mbist,python3 scripts/check_ir.py tests/cases/ir_bad.json --mbist tests/cases/ir_mbist_bad.json)
 	@mkdir -p $(BUILD)
-	@python3 scripts/write_gds_case.py $(BUILD)/layers_bad.gds
-	$(call must_fail,check-layers,python3 scripts/check_layers.py $(BUILD)/layers_bad.gds)
+	@python3 scripts/write_gds_case.py chip-layers $(BUILD)/layers_chip.gds
+	$(call must_fail_for,check-layers-chip,python3 scripts/check_layers.py $(BUILD)/layers_chip.gds,tests/cases/layers_chip.reasons)
+	@python3 scripts/write_gds_case.py keepout $(BUILD)/layers_keepout.gds
+	$(call must_fail_for,check-layers-keepout,python3 scripts/check_layers.py $(BUILD)/layers_keepout.gds,tests/cases/layers_keepout.reasons)
 
 # Sign-off of the filled layout, then the checks of our own. Every part runs,
 # and any failure fails the target. SIGNOFF_FLAGS=--record writes the run's

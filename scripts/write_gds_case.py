@@ -1,16 +1,22 @@
 #!/usr/bin/env python3
-"""Write a small GDS for the layer check's bad case
+"""Bad GDS cases of the layer check"""
 
-The top cell stap holds one Metal1 box and one TopMetal2 box, so
-scripts/check_layers.py must fail on it. The file is generated at each run
-and not kept.
-"""
-
+import argparse
+import os
 import struct
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_layers import read_keepout_side  # noqa: E402
+
+DIE_WIDTH, DIE_HEIGHT = 2376000, 1584000
+MICRON = 1000
+METAL1, METAL2, METAL3, METAL1_FILL, TOP_METAL2, OUTLINE = (8, 0), (10, 0), (30, 0), (8, 22), (134, 0), (189, 0)
+
 
 def record(kind, datatype, payload=b""):
+    if len(payload) % 2:
+        payload += b"\0"
     return struct.pack(">HBB", 4 + len(payload), kind, datatype) + payload
 
 
@@ -37,23 +43,77 @@ def real8(value):
     return struct.pack(">Q", (exponent << 56) | int(mantissa * (1 << 56)))
 
 
-def boundary(layer, x1, y1, x2, y2):
+def boundary(spec, x1, y1, x2, y2):
     points = ints(x1, y1, x2, y1, x2, y2, x1, y2, x1, y1)
-    return (record(0x08, 0) + record(0x0D, 2, shorts(layer)) + record(0x0E, 2, shorts(0))
+    return (record(0x08, 0) + record(0x0D, 2, shorts(spec[0])) + record(0x0E, 2, shorts(spec[1]))
             + record(0x10, 3, points) + record(0x11, 0))
 
 
+def path(spec, width, *points):
+    return (record(0x09, 0) + record(0x0D, 2, shorts(spec[0])) + record(0x0E, 2, shorts(spec[1]))
+            + record(0x21, 2, shorts(0)) + record(0x0F, 3, ints(width))
+            + record(0x10, 3, ints(*points)) + record(0x11, 0))
+
+
+def sref(name, x, y, reflect=False, angle=0.0):
+    transform = record(0x1A, 1, shorts(-0x8000 if reflect else 0)) + (record(0x1C, 5, real8(angle)) if angle else b"")
+    return record(0x0A, 0) + record(0x12, 6, name) + transform + record(0x10, 3, ints(x, y)) + record(0x11, 0)
+
+
+def aref(name, columns, rows, x, y, pitch_x, pitch_y):
+    lattice = ints(x, y, x + columns * pitch_x, y, x, y + rows * pitch_y)
+    return (record(0x0B, 0) + record(0x12, 6, name) + record(0x13, 2, shorts(columns, rows))
+            + record(0x10, 3, lattice) + record(0x11, 0))
+
+
+def structure(name, body, stamp):
+    return record(0x05, 2, stamp) + record(0x06, 6, name) + body + record(0x07, 0)
+
+
+def chip_layers_case(side):
+    """One Metal1 box and one TopMetal2 box, clear of the keep-out"""
+    return [(b"stap", boundary(METAL1, 0, 0, 10 * MICRON, MICRON) + boundary(TOP_METAL2, 0, 0, 10 * MICRON, 10 * MICRON))]
+
+
+def keepout_case(side):
+    """Three Metal3 boxes that cross into the keep-out, a Metal2 wire that
+    stops at its edge, and a Metal1 fill box beyond the die"""
+    west, south = DIE_WIDTH - side, DIE_HEIGHT - side
+    tile = boundary(METAL3, 0, 0, 10 * MICRON, 2 * MICRON)
+
+    # Place the tile turned and mirrored, 0.24 um into the keep-out
+    body = sref(b"CASE_TILE", west - 1760, south + 100 * MICRON, reflect=True, angle=90.0)
+
+    # Array 2 x 2 tiles, whose east column reaches 1 um in
+    body += aref(b"CASE_TILE", 2, 2, west - 21 * MICRON, south + 200 * MICRON, 12 * MICRON, 4 * MICRON)
+
+    # Stop a wire at the keep-out's west edge, and put fill above the die
+    body += path(METAL2, MICRON, west - 50 * MICRON, south + 300 * MICRON, west, south + 300 * MICRON)
+    body += boundary(METAL1_FILL, west + 10 * MICRON, DIE_HEIGHT + 125, west + 11 * MICRON, DIE_HEIGHT + 1125)
+    return [(b"CASE_TILE", tile), (b"stap", body)]
+
+
+CASES = {"chip-layers": chip_layers_case, "keepout": keepout_case}
+
+
 def main():
-    path = sys.argv[1]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case", choices=sorted(CASES))
+    parser.add_argument("gds")
+    args = parser.parse_args()
+
+    # Write the library header, then the case's cells with the die outline on top
+    side = int(round(read_keepout_side() * MICRON))
     stamp = shorts(2026, 1, 1, 0, 0, 0) * 2
     data = record(0x00, 2, shorts(600)) + record(0x01, 2, stamp) + record(0x02, 6, b"CASE")
     data += record(0x03, 5, real8(0.001) + real8(1e-9))
-    data += record(0x05, 2, stamp) + record(0x06, 6, b"stap")
-    data += boundary(8, 0, 0, 10000, 1000)
-    data += boundary(134, 0, 0, 10000, 10000)
-    data += record(0x07, 0) + record(0x04, 0)
-    open(path, "wb").write(data)
-    print("wrote %s" % path)
+    for name, body in CASES[args.case](side):
+        if name == b"stap":
+            body = boundary(OUTLINE, 0, 0, DIE_WIDTH, DIE_HEIGHT) + body
+        data += structure(name, body, stamp)
+    data += record(0x04, 0)
+    open(args.gds, "wb").write(data)
+    print("wrote %s, case %s" % (args.gds, args.case))
 
 
 if __name__ == "__main__":

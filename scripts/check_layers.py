@@ -414,14 +414,13 @@ def counted(number, noun):
     return "%d %s%s" % (number, noun, "" if number == 1 else "s")
 
 
-def describe(key, finding, names, micron):
-    name = names.get(key, CHIP_LAYERS.get(key[0], "layer"))
+def describe(where, finding, micron):
     kinds = ", ".join("%d %s" % (count, kind) for kind, count in sorted(finding.kinds.items()))
     ranked = sorted(finding.cells.items(), key=lambda item: (-item[1], item[0]))
     cells = ", ".join("%s %d" % item for item in ranked[:4]) + (", ..." if len(ranked) > 4 else "")
     x1, y1, x2, y2 = (value * micron for value in finding.box)
-    return ("  %-20s %3d/%-3d %s (%s) in %s, x %.3f to %.3f, y %.3f to %.3f um"
-            % (name, key[0], key[1], counted(finding.count, "shape"), kinds, cells, x1, x2, y1, y2))
+    return ("      %s: %s, in %s, x %.3f to %.3f, y %.3f to %.3f um"
+            % (where, kinds, cells, x1, x2, y1, y2))
 
 
 def main():
@@ -489,12 +488,16 @@ def main():
     # Look for shapes in the keep-out and beyond the die
     names = layer_names()
     inside, outside = survey(cells, top, die, keepout, excepted)
-    print("keep-out: %s with shapes inside" % counted(len(inside), "layer"))
-    for key in sorted(inside):
-        print(describe(key, inside[key], names, micron))
-    print("outside the die: %s with shapes beyond the outline" % counted(len(outside), "layer"))
-    for key in sorted(outside):
-        print(describe(key, outside[key], names, micron))
+    layers = {(shape.layer, shape.datatype) for cell in cells.values() for shape in cell.shapes}
+    print("shapes by layer:")
+    print("  %-22s %-7s %8s %8s" % ("layer", "number", "keep-out", "outside"))
+    for key in sorted(layers):
+        name = names.get(key, CHIP_LAYERS.get(key[0], "layer"))
+        found = [(where, table[key]) for where, table in (("keep-out", inside), ("outside", outside)) if key in table]
+        counts = dict((where, finding.count) for where, finding in found)
+        print("  %-22s %3d/%-3d %8d %8d" % (name, key[0], key[1], counts.get("keep-out", 0), counts.get("outside", 0)))
+        for where, finding in found:
+            print(describe(where, finding, micron))
     for found, where in ((inside, "inside the keep-out"), (outside, "outside the die")):
         total = sum(finding.count for finding in found.values())
         if total:

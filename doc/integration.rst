@@ -1,89 +1,312 @@
 Integration notes
 =================
 
-``stap`` is delivered as a hardened block with a filled GDS, a LEF abstract,
-Liberty timing models at the slow, typical and fast corners, the final
-netlist, SPEF and the SDC of each mode. This page gives what you need to
-place it in the chip. The function is in :doc:`spec` and the ports and
-registers in :doc:`interface`.
+``stap`` is a hard block of 2,376 x 1,584 um with an L-shaped footprint.
+The square of 396 um at its northeast corner is kept out for the chip's
+sample-clock PLL, and the block holds no shape there. The block draws on
+Metal1 to TopMetal1 and leaves TopVia2 and TopMetal2 to the chip, whose
+TopMetal2 straps feed it at five supply pins a rail. It has two
+asynchronous clocks, 16 SRAM macros and eight scan chains. The
+function is described in the *STAP receiver specification* and the ports
+and registers in the *STAP receiver interface*.
 
-Outline and keep-out
---------------------
+Outline
+-------
 
-The block is a rectangle 1.5 times as wide as tall. Its size follows from
-the synthesized cell area at 52% utilization of the area left by the
-macros, their 10 um halos and the keep-out, and is printed by the floorplan
-stage. The northeast corner, a square a quarter of the height on a side, is
-kept out for the chip's sample-clock PLL. It holds no cell and no block
-metal on any layer, and the block's power grid stops at its edge.
+The origin of the GDS, the LEF and the DEF is the die's southwest corner.
+
+========  ================================  =============
+Item      Corners (um)                      Size (um)
+========  ================================  =============
+Die       (0, 0) to (2,376, 1,584)          2,376 x 1,584
+Keep-out  (1,980, 1,188) to (2,376, 1,584)  396 x 396
+========  ================================  =============
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views into ``build/stap/views``. It
+reads the final database, which ``make finish`` builds, and runs one
+session for the netlists, the abstract and the constraints and one session
+for each corner. The GDS comes from ``make gds``, which merges the kit's
+cell and RAM layouts into the final DEF and adds density fill, and the
+hand-off folder holds it beside the other views. The views you receive
+were built at commit @HANDOFF_COMMIT@.
+
+=======================  ============================================  ==========================================================
+File                     Contents                                      What you do with it
+=======================  ============================================  ==========================================================
+``stap.gds``             final layout with density fill, top cell      Merge it at the block's origin. Its fill stands on
+                         ``stap``                                      datatype 22 of each layer, so leave the block's area out
+                                                                       of the chip's fill on Metal1 to TopMetal1 and Activ.
+``stap.lef``             abstract with the pins, an obstruction of     Place and route the chip with it. Put the PLL in the
+                         Metal1 to TopMetal1 over the L-shape, an      keep-out, route over the keep-out on any layer, and run
+                         OVERLAP obstruction of the L-shape, and the   TopMetal2 over the whole block.
+                         keep-out and TopMetal2 left free
+``stap_slow.lib``,       timing models of the ``func`` mode at the     Time the chip in ``func`` at each corner. Read the
+``stap_typical.lib``,    slow, typical and fast corners                block's clock latency from them (see Clocks below).
+``stap_fast.lib``
+``stap.v``               final netlist without physical cells          Use it for flat timing with the SPEF, and for
+                                                                       simulation.
+``stap_physical.v``      final netlist with the fill, decap, tap and   Use it for the chip's LVS and supply connectivity.
+                         antenna cells
+``stap_slow.spef``,      parasitics of the final layout at each        Read each with ``stap.v`` when you time the chip flat at
+``stap_typical.spef``,   corner                                        that corner.
+``stap_fast.spef``
+``stap_func.sdc``,       the block's constraints in each mode, as      Take the port budgets from them, and use them for the
+``stap_shift.sdc``,      the layout resolved them                      block's own paths when you time the chip flat in a mode.
+``stap_mbist.sdc``
+=======================  ============================================  ==========================================================
+
+The corners are those of the kit's libraries.
+
+=========  ===========================================
+Corner     Libraries
+=========  ===========================================
+slow       1.08 V, 125 C (cells and RAMs)
+typical    1.20 V, 25 C (cells and RAMs)
+fast       1.32 V, -40 C (cells), -55 C (RAMs)
+=========  ===========================================
 
 Pins
 ----
 
-=========================================  ============
-Ports                                      Edge
-=========================================  ============
-``sample_valid``, ``sample_data``          west
-AHB (``h*``), ``irq``, ``epoch``           south
-``core_clk``, ``fabric_clk``, resets       south
-``test_mode``, ``scan_*``, ``mbist_*``     south
-=========================================  ============
+Signal pins stand on the die's edge. Their exact positions are in
+``stap.lef``.
 
-``core_clk`` enters where the engine column meets the south edge. The
-sample port sits at the west edge next to the decimator, so its 2.8 ns
-outside budget leaves 3.9 ns inside the block at the slow corner.
+=================================================  =====  =========  ======================================
+Ports                                              Edge   Layer      Position
+=================================================  =====  =========  ======================================
+``sample_valid``, ``sample_data``                  west   Metal3     in the channel of the weight RAMs
+``core_clk``                                       south  Metal2     middle of the engine column
+``core_rst_n``, ``test_mode``, ``scan_en``,        south  Metal2     within 150 um of ``core_clk``
+``mbist_mode``, ``mbist_done``, ``mbist_fail``
+``epoch``                                          south  Metal2     below the correlators
+``scan_in``, ``scan_out``                          south  Metal2     below each chain's ends
+``fabric_clk``, ``fabric_rst_n``, ``h*``, ``irq``  south  Metal2     below the keep-out, x 1,980 to 2,366
+``VDD``, ``VSS``                                   top    TopMetal1  see Power below
+=================================================  =====  =========  ======================================
 
 Power
 -----
 
-The block uses Metal1 to TopMetal1. TopMetal2 belongs to the chip, whose
-straps feed the block at five taps a rail. The block's ``VDD`` pins lie on
-TopMetal1 at (x/W, y/H) = (0.10, 0.25), (0.50, 0.25), (0.90, 0.25),
-(0.30, 0.75) and (0.70, 0.75), and each ``VSS`` pin one TopMetal1 strap
-pitch east of its ``VDD`` pin. Connect the chip's straps to these pins
-only, because the block's IR figure assumes that feed. The specification's
-2% static drop at 1.25 times the sustained workload's draw is the block's
-own share. The chip's drop down to the taps adds to it.
+The block's grid has a Metal1 rail on every row and vertical TopMetal1
+straps 6 um wide. A ``VDD`` strap stands every 95.04 um from x = 47.52 um,
+and a ``VSS`` strap 47.52 um east of each. The RAMs have Metal5 straps of
+their own that join TopMetal1. Below the keep-out the straps stop south of
+it, at y = 1,180 um at most.
 
-Clocks and timing
------------------
+The chip feeds each rail at five taps. At each tap the block has a
+6 x 6 um pin on TopMetal1, and you drop TopVia2 onto it from a TopMetal2
+strap of the chip.
 
-``core_clk`` (144 MHz) and ``fabric_clk`` (48 MHz) are asynchronous. Every
-path between them ends in a synchronizer or in a word held under a
-synchronized toggle, and the SDC bounds each direction to one core period.
-The Liberty models are written one corner to a session from an SDC without
-driving cells, so that the fast model keeps its own clock-to-output.
+=====  ====================  ====================
+Tap    ``VDD`` pin (um)      ``VSS`` pin (um)
+=====  ====================  ====================
+1      (237.60, 396.00)      (285.12, 396.00)
+2      (1,188.00, 396.00)    (1,235.52, 396.00)
+3      (2,138.40, 396.00)    (2,185.92, 396.00)
+4      (712.80, 1,188.00)    (760.32, 1,188.00)
+5      (1,663.20, 1,188.00)  (1,710.72, 1,188.00)
+=====  ====================  ====================
 
-=================  ================  ===========================================
-Port group         Clock             Budget outside the block
-=================  ================  ===========================================
-``sample_*``       ``core_clk``      input 2.8 ns
-``epoch``          ``core_clk``      input 3.8 ns
-``h*``, ``irq``    ``fabric_clk``    input and output 10 ns
-``mbist_*``        ``core_clk``      output 3.472 ns, levels read after the test
-``scan_*``         both, in shift    input and output 10 ns at 25 MHz
-=================  ================  ===========================================
+Connect the chip's straps to these pins only, because the block's IR
+figures assume that feed. The specification allows the block 1.6% static
+drop per rail at the workload and 2% at 1.25 times its draw. The drop of
+the chip's grid down to the taps adds to it. TopMetal2's global density
+rule (TM2.c, 25%) is left to the chip, whose straps must meet it over the
+block's area too.
 
-Budgets count from the mean clock arrival at the block's registers, so the
-chip's clock tree must deliver ``core_clk`` and ``fabric_clk`` to the pins
-with the latency that the Liberty model gives.
+The figures below come from the sign-off of the release run (commit
+ce69903). Power is an estimate, because sign-off computes it at the typical
+corner only, from the activity of the bench's workload.
+
+=======================================  ==================================
+Figure                                   Value
+=======================================  ==================================
+Power at the workload (estimate)         85.4 mW, about 71 mA at 1.2 V
+Power in memory BIST (estimate)          80.9 mW
+Static drop at the workload              0.55% on ``VDD``, 0.82% on ``VSS``
+Static drop at 1.25 times the workload   1.02%
+=======================================  ==================================
+
+Keep-out
+--------
+
+The keep-out is a routing and placement blockage on every layer of the
+block, and the fill leaves it empty. ``make check-layers`` reads every
+shape of the final GDS and fails on any that crosses into the square or out
+of the die, so a GDS that passes it leaves the square free on every layer,
+front end included. The only shape excepted is the die outline on
+prBoundary, which covers the square by definition.
+
+The block's cells reach the square's west edge, and its wires can reach
+the west and south edges. Whatever you place in the square must therefore
+keep the kit's spacing rules from those edges on its own side. The block's
+supply straps stop south of the square, and the pins below it on the south
+edge belong to the AHB port.
+
+Clocks
+------
+
+==============  ======================  ===========
+Clock           ``func`` and ``mbist``  ``shift``
+==============  ======================  ===========
+``core_clk``    6.944 ns (144 MHz)      40 ns
+``fabric_clk``  20.833 ns (48 MHz)      40 ns
+==============  ======================  ===========
+
+The clocks are asynchronous to each other. Every path between them ends in
+a synchronizer or in a word held under a synchronized toggle, and the
+block bounds each direction to one core period.
+
+Each clock pin drives a tree inside the block. Its latency, from the pin to
+the block's registers, is read from the Liberty models (the clock tree path
+arcs of ``core_clk`` and ``fabric_clk``). Give it to the chip's clock tree
+as the insertion delay of the block's clock pins, so that the chip's
+registers and the block's are balanced. The table is filled from the final
+run's models. They are abstracts of the block, so treat the figures as
+estimates and take exact ones from ``stap.v`` with the SPEF.
+
+==============  ================  ================  ================
+Clock           slow (ns)         typical (ns)      fast (ns)
+==============  ================  ================  ================
+``core_clk``    @CLOCK_LATENCY@   @CLOCK_LATENCY@   @CLOCK_LATENCY@
+``fabric_clk``  @CLOCK_LATENCY@   @CLOCK_LATENCY@   @CLOCK_LATENCY@
+==============  ================  ================  ================
+
+Port budgets
+------------
+
+Every budget is the time left outside the block, counted from the mean
+arrival of the port's clock at the block's registers. An input budget is
+the latest time at which the input may change, and an output budget is the
+time that your logic may take after the pin. Each budget has a minimum of
+0 ns, so no input may change before the clock reaches the block's
+registers. In the SDC files the budgets refer to the clock pin of one
+register of the block that stands at that mean arrival. Keep that reference
+pin, under the block's instance name, when you read them at the chip level.
+
+=============================================  ==============  ======================  ==============================
+Ports                                          Clock           Direction               Budget (ns)
+=============================================  ==============  ======================  ==============================
+``sample_valid``, ``sample_data``              ``core_clk``    input                   2.8
+``epoch``                                      ``core_clk``    input                   3.8
+``hsel``, ``haddr``, ``htrans``, ``hwrite``,   ``fabric_clk``  input                   10
+``hsize``, ``hwdata``, ``hready``
+``hrdata``, ``hreadyout``, ``hresp``, ``irq``  ``fabric_clk``  output                  10
+``mbist_done``, ``mbist_fail``                 ``core_clk``    output                  3.472
+``test_mode``, ``mbist_mode``                  ``core_clk``    input                   10, static
+``scan_en``                                    both            input                   10 in ``shift``, else held low
+``scan_in[6:0]``, ``scan_out[6:0]``            ``core_clk``    input, output           10 in ``shift``, else 1.736
+``scan_in[7]``, ``scan_out[7]``                ``fabric_clk``  input, output           10 in ``shift``, else 1.736
+``core_rst_n``, ``fabric_rst_n``               own clock       input                   asynchronous
+=============================================  ==============  ======================  ==============================
+
+The block was signed off with every input driven by ``sg13g2_buf_2`` and
+10 fF on every port. The Liberty models leave the port drivers out, so the
+chip's own drivers and loads set those delays without counting twice.
 
 Modes
 -----
 
+The block has three modes, set by three pins.
+
+=========  ==============  =============  ================
+Mode       ``test_mode``   ``scan_en``    ``mbist_mode``
+=========  ==============  =============  ================
+``func``   0               0              0
+``shift``  1               free           0
+``mbist``  0               0              1
+=========  ==============  =============  ================
+
 ``test_mode`` and ``mbist_mode`` are static. Change them only while both
-resets are asserted. ``scan_en`` is timed in the ``shift`` mode. For memory
-BIST, hold ``mbist_mode`` high through a core reset, release the reset, wait
-for ``mbist_done`` (about 20,500 core cycles) and read ``mbist_fail``. Then
-return to ``func`` through a core reset, which initializes the covariance
-and weights again.
+resets are asserted. ``scan_en`` is held low outside ``shift``, and in
+``shift`` it switches between shift (1) and capture (0) as a timed input.
+Drive all three from the chip's test controller, and give each the constant
+value of the mode in the chip's timing of that mode.
 
-Test
-----
+Both resets are asserted asynchronously and released through two
+flip-flops of their own clock. ``core_rst_n`` must stay low for at least
+four ``fabric_clk`` periods (83.3 ns) and ``fabric_rst_n`` for at least
+four ``core_clk`` periods (27.8 ns).
 
-The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0
-to 6 are on ``core_clk`` and of equal length, and chain 7 is on
-``fabric_clk``. The chain order is written by the scan stage to
-``scan_chains.txt`` beside the database. Repair may leave inverters on some
-links, so compute the expected bits from that file rather than assume a
-plain shift.
+Memory BIST
+-----------
+
+The BIST controller runs March C- once on all 16 RAMs, at speed on
+``core_clk``, in four groups of four. To run it:
+
+1. Assert both resets, set ``mbist_mode`` to 1, and hold ``test_mode`` and
+   ``scan_en`` at 0.
+2. Release the resets. The test starts after the core reset's release.
+3. Wait for ``mbist_done``. The test takes about 20,500 ``core_clk``
+   cycles (20,503 in the netlist simulation of the release run).
+4. Read ``mbist_fail``, which is 1 if any read differed. ``MBIST_STATUS``
+   over AHB gives a fail bit for each RAM in bits 31 to 16.
+5. Assert both resets, set ``mbist_mode`` to 0 and release them. The core
+   reset makes the engine initialize the covariance and weights again,
+   because the RAMs hold test patterns.
+
+===================  ==================
+RAMs                 Numbers
+===================  ==================
+covariance, link l   2l (a), 2l + 1 (b)
+code, links 0 to 3   8 to 11
+snapshot             12 and 13
+weight               14 and 15
+===================  ==================
+
+Scan test
+---------
+
+The block has full scan on ``sg13g2_sdfrbpq_1`` flip-flops in eight chains,
+``scan_in[i]`` to ``scan_out[i]``. The lengths below come from the scan
+stitch at commit 88c6203, and the release run gave the same.
+
+==========  ==============  =======
+Chains      Clock           Flops
+==========  ==============  =======
+0, 2, 4, 6  ``core_clk``    1,684
+1, 3, 5     ``core_clk``    1,685
+7           ``fabric_clk``  97
+==========  ==============  =======
+
+The stitch writes the chain order to ``build/stap/scan_chains.txt``, one
+line a chain with its clock and its flops from ``scan_in`` on. Repair may
+leave inverters on some links, so trace each chain in ``stap.v`` before you
+compute expected values.
+
+In ``test_mode`` the reset synchronizers are bypassed, so both resets act
+on the registers directly, and every RAM is disabled. The clock gates pass
+the clock while ``scan_en`` is high.
+
+A disabled RAM gives no known read data. In ``test_mode`` each RAM
+wrapper's capture register therefore loads a function of the RAM's
+registered inputs in place of the read data, as the specification's
+section Memory bypass defines it. Every bit of every chain is then known
+after capture, and the logic on both sides of each RAM is observed. Your
+test patterns need no model of the RAM contents, and the RAMs themselves
+are covered by BIST.
+
+Timing in shift and mbist
+-------------------------
+
+The Liberty models describe ``func`` only. For the other two modes, time
+the chip flat with ``stap.v`` and the corner's SPEF under the mode's SDC,
+or keep the chip's side within the budgets of the mode's SDC, which the
+block meets.
+
+In ``shift``, run both clocks at 40 ns or slower, because the block is
+timed at 25 MHz in this mode, capture included. Give ``scan_in``,
+``scan_en`` and ``scan_out`` their 10 ns budgets, hold ``test_mode`` at 1
+and ``mbist_mode`` at 0 as constants, and drive chain 7 from
+``fabric_clk``. ``scan_en`` is buffered inside the block, so the chip
+drives a single input.
+
+In ``mbist``, ``core_clk`` runs at 144 MHz, as in ``func``. Hold
+``mbist_mode`` at 1 and ``test_mode`` and ``scan_en`` at 0 as constants.
+``mbist_done`` and ``mbist_fail`` are levels. You can sample them once
+``mbist_done`` is high, or time them with their 3.472 ns budget.
+``fabric_clk`` and the AHB port work as in ``func``, so ``MBIST_STATUS``
+can be read.

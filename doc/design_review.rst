@@ -5,9 +5,10 @@ The plan was reviewed against the requirements before the RTL was written,
 by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. A second pass added cases R2-1
-to R2-3. Every finding below was fixed in the plan, and the specification
-carries the fix. The last column names the test run (``stap_tb`` with its
-plusargs), the flow stage or the script that covers it.
+to R2-4. Every finding below was fixed in the plan, and the specification
+carries the fix, except R2-4, whose fix is a check of the final GDS. The
+last column names the test run (``stap_tb`` with its plusargs), the flow
+stage or the script that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +155,16 @@ plusargs), the flow stage or the script that covers it.
        a RAM input only at a clock edge. The RAMs keep their contents.
      - ``+test=update_reset`` and ``+test=resets`` read the code RAMs back
        after core resets
+   * - R2-4
+     - The fill script leaves the keep-out out of fill, but no check read
+       the final GDS there. A cell's well or implant, a wire or a fill
+       piece could cross into the PLL's square, or out of the die, and
+       reach the chip unseen.
+     - serious
+     - The layer check reads every shape of the final GDS through every
+       cell and array, takes the die from the outline on prBoundary and
+       the keep-out side from the floorplan settings, and fails on any
+       shape on any layer that crosses into the square or out of the die.
+     - ``make check-layers``; ``make own-checks-bad`` fails it on a GDS
+       with shapes in the keep-out and above the die. The release run's
+       GDS fails it (run record *Keep-out check of the final GDS*).

@@ -47,7 +47,8 @@ before the clock tree.
 The last whole sign-off run is recorded in `signoff_fill <signoff_fill.rst>`_, and earlier
 ones in `signoff_release <signoff_release.rst>`_ and `signoff_freeze <signoff_freeze.rst>`_. The mutant check's first
 run and the bench's answer to its survivors are in `mutants_index <mutants_index.rst>`_.
-The density fill of the final GDS is recorded in `gds_fill <gds_fill.rst>`_.
+The density fill of the final GDS is recorded in `gds_fill <gds_fill.rst>`_, and the first
+keep-out check of the final GDS in `keepout_check <keepout_check.rst>`_.
 
 ``signoff.csv`` is written by the sign-off command when ``make signoff``
 runs with ``SIGNOFF_FLAGS=--record``, and later runs are held to it. Do not

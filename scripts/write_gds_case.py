@@ -7,7 +7,7 @@ import struct
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_layers import read_keepout_side  # noqa: E402
+from check_layers import read_keepout_side
 
 DIE_WIDTH, DIE_HEIGHT = 2376000, 1584000
 MICRON = 1000

@@ -26,9 +26,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views into ``build/stap/views``. It
-reads the final database, which ``make finish`` builds, and runs one
-session for the netlists, the abstract and the constraints and one session
-for each corner. The GDS comes from ``make gds``, which merges the kit's
+reads the final database, which ``make finish`` builds, and runs the layout
+tool once for the netlists, the abstract and the constraints, and once for
+each corner. The GDS comes from ``make gds``, which merges the kit's
 cell and RAM layouts into the final DEF and adds density fill, and the
 hand-off folder holds it beside the other views. The views you receive
 were built at commit @HANDOFF_COMMIT@.

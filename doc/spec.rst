@@ -448,8 +448,11 @@ Fold bits                              Register
 18 + *A* and 19 + *A*                  BIST background
 =====================================  ====================================
 
-*A* is the RAM's address width (8, or 6 for the weight RAMs). Every RAM is
-at least 32 bits wide, so no fold bit is lost. In capture every bit of every
-chain is then known, and both the logic that drives a RAM and the logic fed
-by its read data are observed. In ``func`` and ``mbist`` the capture
-register loads ``A_DOUT`` as before.
+*A* is the RAM's address width (8, or 6 for the weight RAMs). Bit 0 of the
+BIST background sits at 18 + *A* and bit 1 at 19 + *A*. Every RAM is at
+least 32 bits wide, so no fold bit is lost. In capture every bit of every
+chain is then known, so each read-data register is compared, and each RAM
+input register is observed through it as well as through the scan chain.
+The few gates between the input registers and the macro pins (the enables
+held low by ``test_mode``) stay unobserved. In ``func`` and ``mbist`` the
+capture register loads ``A_DOUT`` as before.

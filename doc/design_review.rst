@@ -168,3 +168,60 @@ stage or the script that covers it.
      - ``make check-layers``; ``make own-checks-bad`` fails it on a GDS
        with shapes in the keep-out and above the die. The release run's
        GDS fails it (run record *Keep-out check of the final GDS*).
+
+Change after the RTL freeze
+---------------------------
+
+Two RTL changes were made after the freeze, in one commit: the memory bypass
+for ``test_mode`` (specification, Test, Memory bypass) and the removal of
+the reset term from the clock gate of ``regfile_config``. Because the first
+changes the test architecture, the change was read against the
+specification in the same way as the plan, and the cases below were worked
+through. The fold was simulated on every wrapper size against a model of
+the specification's table, and the wrappers were synthesized alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Without the reset term the register file's clock gate stays closed
+       in reset. The testbench held both resets low from time zero, so a
+       two-state simulator saw no falling edge, and ``P_INIT``,
+       ``W_START`` and ``CODE_LENGTH`` never took their reset values
+       (three bench runs failed).
+     - serious
+     - Every bench starts both resets high and asserts them after time
+       zero. The RTL keeps the asynchronous reset alone.
+     - every run of ``stap_tb`` in the sign-off bench check
+   * - R3-2
+     - The bypass puts a multiplexer between ``A_DOUT`` and the read-data
+       register, about 0.2 ns at the slow corner on all 768 read-data
+       endpoints.
+     - minor
+     - Layout repairs to a setup margin of 0.17 ns, and ``test_mode`` is a
+       constant in every timed mode.
+     - the slack check of sign-off
+   * - R3-3
+     - The layout constraints left ``test_mode`` free with an input delay,
+       which gave 768 paths from the port to the read-data registers that
+       missed by several nanoseconds and would steer timing-driven
+       placement.
+     - minor
+     - The layout constraints hold ``test_mode`` at 0. The sign-off modes
+       are unchanged, and shift is repaired in its own mode.
+     - ``SLACK`` lines of each layout stage
+   * - R3-4
+     - The scan check only counted unknown captured bits, so a capture
+       register without a known value would pass.
+     - minor
+     - The scan check fails on any unknown captured bit.
+     - ``make check-scan``; ``make check-scan-bad`` with
+       ``scan_capture_unknown.txt``, and the run on the netlists of the
+       earlier release, which have no bypass (run record *Memory bypass
+       and closure*)

@@ -171,8 +171,8 @@ estimates and take exact ones from ``stap.v`` with the SPEF.
 ==============  ================  ================  ================
 Clock           slow (ns)         typical (ns)      fast (ns)
 ==============  ================  ================  ================
-``core_clk``    @CLOCK_LATENCY@   @CLOCK_LATENCY@   @CLOCK_LATENCY@
-``fabric_clk``  @CLOCK_LATENCY@   @CLOCK_LATENCY@   @CLOCK_LATENCY@
+``core_clk``    1.558             1.020             0.711
+``fabric_clk``  0.415             0.265             0.185
 ==============  ================  ================  ================
 
 Port budgets

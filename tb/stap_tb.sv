@@ -14,8 +14,8 @@ module stap_tb;
   longint fabric_edge = 0;
 
   // Drive the ports
-  logic core_rst_n = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fabric_rst_n = 1'b1;
   logic sample_valid = 1'b0;
   logic [111:0] sample_data = '0;
   logic epoch = 1'b0;
@@ -55,8 +55,11 @@ module stap_tb;
   wire scan_en_pin;
   wire [7:0] scan_in_pin;
   wire mbist_mode_pin;
-  wire core_rst_n_pin;
-  wire fabric_rst_n_pin;
+
+  // Start both resets high at the pins and assert them after time zero, because a
+  // two-state simulator sees no falling edge at time zero.
+  logic core_rst_n_pin = 1'b1;
+  logic fabric_rst_n_pin = 1'b1;
 
   assign #0.05 sample_valid_pin = sample_valid;
   assign #0.05 sample_data_pin = sample_data;
@@ -72,8 +75,8 @@ module stap_tb;
   assign #0.05 scan_en_pin = scan_en;
   assign #0.05 scan_in_pin = scan_in;
   assign #0.05 mbist_mode_pin = mbist_mode;
-  assign #0.05 core_rst_n_pin = core_rst_n;
-  assign #0.05 fabric_rst_n_pin = fabric_rst_n;
+  always @(core_rst_n) core_rst_n_pin <= #0.05 core_rst_n;
+  always @(fabric_rst_n) fabric_rst_n_pin <= #0.05 fabric_rst_n;
 
   stap dut (
     .core_clk(core_clk),
@@ -394,14 +397,19 @@ module stap_tb;
   real fabric_release_time = 0.0;
   longint core_release_edge = 0;
 
-  // Release both resets, the mode pins set while both are asserted
+  // Release both resets, the mode pins set while both are asserted. The first
+  // assertion waits three fabric periods, until each reset synchronizer has
+  // shifted in ones, so that its output falls too and every flip-flop behind it
+  // sees the edge.
   task automatic power_on(bit bist);
+    wait_ps(3.0 * fabric_period_ps());
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
+    wait_ps(1000.0);
     test_mode = 1'b0;
     scan_en = 1'b0;
     mbist_mode = bist;
-    wait_ps(101300.0);
+    wait_ps(100300.0);
     core_rst_n = 1'b1;
     core_release_time = now_ps();
     core_release_edge = core_edge + 1;
@@ -2308,12 +2316,16 @@ module stap_tb;
   endfunction
 
   // Recover from a reset and check the core state it leaves
-  task automatic recover(int kind, string what);
+  // Time the recovery from the release, or from the end of a transfer that was taken
+  // after the release and still held the bus
+  task automatic recover(int kind, string what, real busy_until = 0.0);
     real released;
     logic [31:0] data;
     released = (kind == 1) ? fabric_release_time : core_release_time;
     if (kind == 2 && fabric_release_time > released)
       released = fabric_release_time;
+    if (busy_until > released)
+      released = busy_until;
     wait_ready(30);
     check(now_ps() - released < 24.0 * fabric_period_ps(),
           $sformatf("no OKAY until %0.1f ns after the %0s ended (%0s)", (now_ps() - released) / 1000.0,
@@ -2517,7 +2529,7 @@ module stap_tb;
       else
         probe_error[core_edges]++;
     end
-    recover(kind, what);
+    recover(kind, what, result.end_time);
     verify_pool(index, {"after ", what});
   endtask
 

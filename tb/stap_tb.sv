@@ -772,6 +772,8 @@ module stap_tb;
   int update_interrupts [LINKS];
   int sweeps = 0;
   int overlapped_sweeps = 0;
+  int write_straddles = 0;
+  int copy_straddles = 0;
   int odd_counts = 0;
   bit sweep_mode = 1'b0;
   bit update_watched [MAX_UPDATES];
@@ -795,8 +797,9 @@ module stap_tb;
     return sample_edge[sample];
   endfunction
 
-  // Sweep one link's shadow weights between two reads of UPDATE_COUNT
-  task automatic sweep_link(int link);
+  // Sweep one link's shadow weights between two reads of UPDATE_COUNT, the second
+  // not before a given edge
+  task automatic sweep_link(int link, longint close_edge = 0);
     logic [31:0] count_before;
     logic [31:0] count_after;
     logic [31:0] snap;
@@ -815,6 +818,7 @@ module stap_tb;
     read_word(STATUS_ADDRESS, status);
     for (int tap = 0; tap < TAPS; tap++)
       read_word(weight_address(link, tap), weights[tap]);
+    wait_core_edge(close_edge);
     read_word(link_address(link, UPDATE_COUNT), count_after);
     sweeps++;
     if (count_before[0] || count_after[0])
@@ -827,6 +831,7 @@ module stap_tb;
             && ((count_after[15:0] - count_before[15:0]) & 16'hFFFF) <= 2,
             $sformatf("link %0d UPDATE_COUNT went from %0d to %0d during one sweep", link,
                       count_before, count_after));
+      note_straddle(link, count_before, count_after);
       return;
     end
 
@@ -882,6 +887,24 @@ module stap_tb;
                     update_flags[update][link]));
     check(status[1] == 1'b0, "STATUS.overrun set during the stream");
   endtask
+
+  // Name the shadow change that a rejected sweep straddled
+  function automatic void note_straddle(int link, logic [31:0] count_before, logic [31:0] count_after);
+    string what;
+    if (!count_before[0] && count_after[0]) begin
+      write_straddles++;
+      what = "straddles the first shadow write";
+    end else if (count_before[0] && !count_after[0]) begin
+      copy_straddles++;
+      what = "straddles the copy after the swap";
+    end else if (!count_before[0]) begin
+      what = "straddles a whole update";
+    end else begin
+      what = "lies inside one shadow change";
+    end
+    note($sformatf("link %0d sweep %0s, UPDATE_COUNT %0d then %0d, rejected", link, what, count_before,
+                   count_after));
+  endfunction
 
   task automatic read_dump(int link);
     logic [31:0] count;
@@ -1116,6 +1139,22 @@ module stap_tb;
     read_epoch();
   endtask
 
+  // Sweep across one end of an update's shadow change. The shadow write ends by edge
+  // 1,000 after the snapshot sample and the copy cannot end before the swap at 1,008,
+  // so UPDATE_COUNT reads odd from about edge 990.
+  task automatic straddle_sweep(int update, bit across_write);
+    longint snapshot;
+    snapshot = edge_of(update_snapshot[update]);
+    update_watched[update] = 1'b1;
+    if (across_write) begin
+      wait_core_edge(snapshot + 250);
+      sweep_link(update_link[update], snapshot + 985);
+    end else begin
+      wait_core_edge(snapshot + 985);
+      sweep_link(update_link[update]);
+    end
+  endtask
+
   // Poll UPDATE_COUNT through one update's shadow write, swap and copy
   task automatic watch_update(int update);
     logic [31:0] count;
@@ -1149,6 +1188,11 @@ module stap_tb;
     longint last;
     last = edge_of(sample_count - 1);
     forever begin
+      if (sweep_mode)
+        for (int update = 2; update < 4 && update < update_total; update++)
+          if (!update_watched[update] && core_edge + 1000 > edge_of(update_snapshot[update])
+              && core_edge < edge_of(update_snapshot[update]) + 200)
+            straddle_sweep(update, update == 2);
       if (sweep_mode)
         for (int update = 0; update < update_total; update++)
           if (!update_watched[update] && core_edge > edge_of(update_snapshot[update]) + 850
@@ -1231,6 +1275,8 @@ module stap_tb;
     cycle_offset_known = 1'b0;
     sweeps = 0;
     overlapped_sweeps = 0;
+    write_straddles = 0;
+    copy_straddles = 0;
     spurious_interrupts = 0;
     epoch_measurements = 0;
     final_epoch_done = 1'b0;
@@ -1294,8 +1340,13 @@ module stap_tb;
                       link_update_count[link]));
     end
     check(overlapped_sweeps > 0, "no weight sweep overlapped an update");
-    if (sweep_mode)
+    note($sformatf("%0d sweeps straddled a first shadow write and %0d a copy after the swap", write_straddles,
+                   copy_straddles));
+    if (sweep_mode) begin
       check(odd_counts > 0, "UPDATE_COUNT never read odd during an update");
+      check(write_straddles > 0, "no sweep straddled the first shadow write of an update");
+      check(copy_straddles > 0, "no sweep straddled the copy after a swap");
+    end
 
     if (figures)
       report_figures();

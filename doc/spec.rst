@@ -236,6 +236,11 @@ the new weights. The adaptation latency is ``SWAP_CYCLE - SNAP_CYCLE``, and the
 interval between two updates of one link is the difference of its successive
 ``SNAP_CYCLE`` values, 4,608 cycles with samples every 48 cycles.
 
+The engine loads its link number only in the cycle in which an adapting slot
+starts, and it restarts its count of the cycles to the swap only at the
+snapshot sample. Neither register loads in an idle slot, between updates or
+while the engine waits for the snapshot sample.
+
 Recursion
 ~~~~~~~~~
 
@@ -335,6 +340,79 @@ asynchronous core reset changes no RAM input except at a clock edge, where
 the RAM's hold window is met. A core reset therefore leaves the contents of
 every RAM intact. ``A_DLY`` is tied high. In ``test_mode`` every ``A_MEN`` is
 held low.
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+Every RAM is enabled only for the accesses in the tables below, and in no
+other cycle. A request at the wrapper in the cycle after edge *t* is one
+enable of the macro, a read or a write. Edges count from edge 0 of the
+sample named. RAM numbers are those of ``MBIST_STATUS`` (see Memory BIST).
+
+In every sample period, that is for every accepted sample once
+``STATUS.init_done`` is 1:
+
+========================  ==========  =====  ======  ========================================
+RAM                       Number      Reads  Writes  Edges
+========================  ==========  =====  ======  ========================================
+active weight RAM         14 or 15    42     0       1 to 42
+code RAM of each link     8 to 11     3      0       52 to 54, after the take of the sample
+every other RAM                       0      0
+========================  ==========  =====  ======  ========================================
+
+A sample whose weight reads overlap the initialization makes no weight
+reads. With samples every 48 cycles the code reads of a sample fall at
+edges 4 to 6 of the next sample period.
+
+In every update of link *l*:
+
+========================================  =====  ======  ======================================
+RAM                                       Reads  Writes  Step
+========================================  =====  ======  ======================================
+snapshot RAM of the slot (12 or 13)       7      7       writes at edges 2 to 7 and 51 of the
+                                                         snapshot sample, reads in the load step
+shadow weight RAM (14 or 15)              21     21      reads in the load step, writes in the
+                                                         w update, one half of each word
+new shadow after the swap (15 or 14)      0      21      copy, from edge 3 of the swap sample
+covariance RAM of link *l* that holds P   672    0       441 in u = P x, 231 in the P update
+(2l or 2l + 1)
+the partner of that RAM                   0      231     P update, one write a cycle
+every other RAM                           0      0
+========================================  =====  ======  ======================================
+
+The two snapshot RAMs take turns from update to update, and the covariance
+RAMs of the link exchange roles at the end of each update. An idle slot
+enables no RAM. With every link adapting, one slot of 1,152 cycles (24
+sample periods) therefore makes these enables:
+
+=====================  ========  ==============================================
+RAMs                   Enables   Derivation
+=====================  ========  ==============================================
+weight RAMs            1,071     24 x 42 lane reads + 21 + 21 + 21
+code RAMs              288       4 links x 24 samples x 3
+snapshot RAMs          14        7 writes + 7 reads
+covariance RAMs        903       672 reads + 231 writes
+=====================  ========  ==============================================
+
+At each initialization (every core reset and ``CTRL.restart``), RAM ``a`` of
+every covariance pair (RAMs 0, 2, 4 and 6) is written 231 times and both
+weight RAMs are written 42 times, in the same cycles. After a core reset
+every code RAM is read 3 times for the chips of phase 0.
+
+Firmware adds these accesses:
+
+===========================================  ==============================================
+Access                                       RAM accesses
+===========================================  ==============================================
+read or write of a code word                 1 of the link's code RAM, in a cycle that the
+                                             correlator leaves free
+write of a code word, ``CODE_PHASE`` or      3 reads of the link's code RAM (a new fetch)
+``CODE_LENGTH``
+read of the shadow weight window             1 read of the shadow RAM
+===========================================  ==============================================
+
+In ``mbist`` mode no functional request reaches a RAM, and only the BIST
+port acts.
 
 Clocks, resets and modes
 ------------------------

@@ -290,7 +290,7 @@ define must_fail
 	@if $(2); then echo "$(1): the check passed a bad case"; exit 1; else echo "$(1): failed as it must"; fi
 endef
 
-own-checks-bad: check-floorplan-bad check-reset-x-bad check-mbist-bad check-scan-bad
+own-checks-bad: check-floorplan-bad check-reset-x-bad check-mbist-bad check-scan-bad check-activity-bad
 	$(call must_fail,check-spares,python3 scripts/check_spares.py tests/cases/spares_bad.def)
 	$(call must_fail,check-decap,python3 scripts/check_decap.py tests/cases/decap_bad.def)
 	$(call must_fail,check-clocks,python3 scripts/check_clocks.py tests/cases/clocks_bad.txt)
@@ -315,9 +315,10 @@ signoff: gds views
 # legalized placement
 ci:
 	signoff run signoff/stap.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci
-	$(MAKE) --no-print-directory flow-ci own-checks-bad
+	$(MAKE) --no-print-directory check-activity flow-ci own-checks-bad
 	signoff run signoff/stap.toml --early $(BUILD)/place_detail.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # Simulations of the layout's netlists
 include mk/netlist.mk
 include mk/scan.mk
+include mk/activity.mk

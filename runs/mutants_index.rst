@@ -61,3 +61,59 @@ decide them, so they stay survivors.
 
 With the stronger bench the draw gives 28 of 30 and 18 of 20 in control
 logic, and the ten bench runs take 8.95 s together.
+
+Survivors after the memory bypass
+=================================
+
+The memory bypass in ``sram_1p`` added expressions to the draw, so the
+numbers moved. The weight RAM mutant that was number 17 is now number 16,
+and number 17 is now a bit of the code phase of link 0, which the sweep run
+catches. The run of design, bench, coverage and mutants on commit 1b5ac02
+gives::
+
+  PASS  mutants      2 of 2 items passed, 649 s
+        note: survivor 16 (all): rtl/weight_store.sv:92: 'a_active ? lane_go : shadow_read' stuck at 1, in the logic of u_weight_store.a_request
+        note: survivor 25 (all): rtl/sync_bit.sv:15: u_ahb_bridge.u_request_sync.stage[2] inverted (Yosys's $aldff, pin Q, bit 2 of 3)
+        note: survivor 90 (control): rtl/engine_sequencer.sv:487: u_weight_engine.u_sequencer.slot_start stuck at 1 as the condition of 'if (slot_start) begin', in the logic of u_weight_engine.u_sequencer.link
+        note: survivor 92 (control): rtl/engine_sequencer.sv:348: u_sample_in.sample_accept stuck at 1 in 'state == STATE_SAMPLE && sample_accept', in the logic of u_weight_engine.u_sequencer.elapsed
+
+=======================  ==============  ==============
+Figure                   before          1b5ac02
+=======================  ==============  ==============
+mutants caught           28 of 30        28 of 30
+control mutants caught   18 of 20        18 of 20
+bench runs, together     8.95 s          9.78 s
+=======================  ==============  ==============
+
+Mutants 16, 90 and 92 change only the activity that the specification now
+states in its access schedule and in the load rule of the engine's
+registers. They change no port. The sign-off bench must not reach inside the
+design, and the mutant check simulates a flattened netlist in which the
+wrappers and the sequencer's registers have no names, so no run of the
+sign-off bench can see them. ``make check-activity`` counts the reads and
+writes of all 16 RAMs at their wrappers and watches both registers on the
+RTL. It passes on the RTL, and ``make check-activity-bad`` shows it failing
+on each of the three changes, copied into the RTL by sed::
+
+  activity: weight_reads_idle
+  ERROR: tb/activity_probe.sv:152: activity: weight RAM reads 64187, the schedule gives 16786
+  activity: link_in_idle
+  ERROR: tb/activity_probe.sv:62: activity: link loaded from 0 to 1 outside a slot start
+  activity: elapsed_in_wait
+  ERROR: tb/activity_probe.sv:69: activity: swap count restarted outside the snapshot sample (from 2047)
+
+The mutant check does not run these probes, so it still lists the three as
+survivors.
+
+Mutant 25 inverts the last stage of the request synchronizer. The attempt
+to tell it apart is the ``resets`` run and both ``random_resets`` runs, which
+place a write at each of the first six ``fabric_clk`` edges after each
+release, reset each domain alone and both together in every core cycle of a
+read and a write, and read the code words and registers back. The mutant
+passed all of them. The reason is in ``bridge_core``. While the fabric is
+not ready, ``request_seen`` copies the synchronized toggle in every cycle,
+and after a core reset the ready level of the fabric stays low for two core
+edges, so the copy is taken before any compare. A start compares the toggle
+with that copy, and a start loads the copy again. The inversion therefore
+reaches both sides of every compare and cancels, and no port or specified
+activity shows it. It stays a survivor.

@@ -1139,9 +1139,9 @@ module stap_tb;
     read_epoch();
   endtask
 
-  // Sweep across one end of an update's shadow change. The shadow write ends by edge
-  // 1,000 after the snapshot sample and the copy cannot end before the swap at 1,008,
-  // so UPDATE_COUNT reads odd from about edge 990.
+  // Sweep across one end of an update's shadow change. The shadow write takes about
+  // 35 cycles and ends by edge 1,000 after the snapshot sample, and the copy follows
+  // the swap at 1,008, so UPDATE_COUNT is odd from about edge 965 to past 1,008.
   task automatic straddle_sweep(int update, bit across_write);
     longint snapshot;
     snapshot = edge_of(update_snapshot[update]);

@@ -375,13 +375,13 @@ shadow weight RAM (14 or 15)              21     21      reads in the load step,
                                                          w update, one half of each word
 new shadow after the swap (15 or 14)      0      21      copy, from edge 3 of the swap sample
 covariance RAM of link *l* that holds P   672    0       441 in u = P x, 231 in the P update
-(2l or 2l + 1)
 the partner of that RAM                   0      231     P update, one write a cycle
 every other RAM                           0      0
 ========================================  =====  ======  ======================================
 
-The two snapshot RAMs take turns from update to update, and the covariance
-RAMs of the link exchange roles at the end of each update. An idle slot
+The two snapshot RAMs take turns from update to update. The covariance RAMs
+of link *l* are RAMs 2\ *l* and 2\ *l* + 1, and they exchange roles at the end
+of each update. An idle slot
 enables no RAM. With every link adapting, one slot of 1,152 cycles (24
 sample periods) therefore makes these enables:
 

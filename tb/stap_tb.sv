@@ -14,8 +14,8 @@ module stap_tb;
   longint fabric_edge = 0;
 
   // Drive the ports
-  logic core_rst_n = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fabric_rst_n = 1'b1;
   logic sample_valid = 1'b0;
   logic [111:0] sample_data = '0;
   logic epoch = 1'b0;
@@ -55,8 +55,11 @@ module stap_tb;
   wire scan_en_pin;
   wire [7:0] scan_in_pin;
   wire mbist_mode_pin;
-  wire core_rst_n_pin;
-  wire fabric_rst_n_pin;
+
+  // Start both resets high at the pins and assert them after time zero, because a
+  // two-state simulator sees no falling edge at time zero.
+  logic core_rst_n_pin = 1'b1;
+  logic fabric_rst_n_pin = 1'b1;
 
   assign #0.05 sample_valid_pin = sample_valid;
   assign #0.05 sample_data_pin = sample_data;
@@ -72,8 +75,8 @@ module stap_tb;
   assign #0.05 scan_en_pin = scan_en;
   assign #0.05 scan_in_pin = scan_in;
   assign #0.05 mbist_mode_pin = mbist_mode;
-  assign #0.05 core_rst_n_pin = core_rst_n;
-  assign #0.05 fabric_rst_n_pin = fabric_rst_n;
+  always @(core_rst_n) core_rst_n_pin <= #0.05 core_rst_n;
+  always @(fabric_rst_n) fabric_rst_n_pin <= #0.05 fabric_rst_n;
 
   stap dut (
     .core_clk(core_clk),
@@ -394,14 +397,19 @@ module stap_tb;
   real fabric_release_time = 0.0;
   longint core_release_edge = 0;
 
-  // Release both resets, the mode pins set while both are asserted
+  // Release both resets, the mode pins set while both are asserted. The first
+  // assertion waits three fabric periods, until each reset synchronizer has
+  // shifted in ones, so that its output falls too and every flip-flop behind it
+  // sees the edge.
   task automatic power_on(bit bist);
+    wait_ps(3.0 * fabric_period_ps());
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
+    wait_ps(1000.0);
     test_mode = 1'b0;
     scan_en = 1'b0;
     mbist_mode = bist;
-    wait_ps(101300.0);
+    wait_ps(100300.0);
     core_rst_n = 1'b1;
     core_release_time = now_ps();
     core_release_edge = core_edge + 1;
@@ -764,6 +772,8 @@ module stap_tb;
   int update_interrupts [LINKS];
   int sweeps = 0;
   int overlapped_sweeps = 0;
+  int write_straddles = 0;
+  int copy_straddles = 0;
   int odd_counts = 0;
   bit sweep_mode = 1'b0;
   bit update_watched [MAX_UPDATES];
@@ -787,8 +797,9 @@ module stap_tb;
     return sample_edge[sample];
   endfunction
 
-  // Sweep one link's shadow weights between two reads of UPDATE_COUNT
-  task automatic sweep_link(int link);
+  // Sweep one link's shadow weights between two reads of UPDATE_COUNT, the second
+  // not before a given edge
+  task automatic sweep_link(int link, longint close_edge = 0);
     logic [31:0] count_before;
     logic [31:0] count_after;
     logic [31:0] snap;
@@ -807,6 +818,7 @@ module stap_tb;
     read_word(STATUS_ADDRESS, status);
     for (int tap = 0; tap < TAPS; tap++)
       read_word(weight_address(link, tap), weights[tap]);
+    wait_core_edge(close_edge);
     read_word(link_address(link, UPDATE_COUNT), count_after);
     sweeps++;
     if (count_before[0] || count_after[0])
@@ -819,6 +831,7 @@ module stap_tb;
             && ((count_after[15:0] - count_before[15:0]) & 16'hFFFF) <= 2,
             $sformatf("link %0d UPDATE_COUNT went from %0d to %0d during one sweep", link,
                       count_before, count_after));
+      note_straddle(link, count_before, count_after);
       return;
     end
 
@@ -874,6 +887,24 @@ module stap_tb;
                     update_flags[update][link]));
     check(status[1] == 1'b0, "STATUS.overrun set during the stream");
   endtask
+
+  // Name the shadow change that a rejected sweep straddled
+  function automatic void note_straddle(int link, logic [31:0] count_before, logic [31:0] count_after);
+    string what;
+    if (!count_before[0] && count_after[0]) begin
+      write_straddles++;
+      what = "straddles the first shadow write";
+    end else if (count_before[0] && !count_after[0]) begin
+      copy_straddles++;
+      what = "straddles the copy after the swap";
+    end else if (!count_before[0]) begin
+      what = "straddles a whole update";
+    end else begin
+      what = "lies inside one shadow change";
+    end
+    note($sformatf("link %0d sweep %0s, UPDATE_COUNT %0d then %0d, rejected", link, what, count_before,
+                   count_after));
+  endfunction
 
   task automatic read_dump(int link);
     logic [31:0] count;
@@ -1108,6 +1139,22 @@ module stap_tb;
     read_epoch();
   endtask
 
+  // Sweep across one end of an update's shadow change. The shadow write takes about
+  // 35 cycles and ends by edge 1,000 after the snapshot sample, and the copy follows
+  // the swap at 1,008, so UPDATE_COUNT is odd from about edge 965 to past 1,008.
+  task automatic straddle_sweep(int update, bit across_write);
+    longint snapshot;
+    snapshot = edge_of(update_snapshot[update]);
+    update_watched[update] = 1'b1;
+    if (across_write) begin
+      wait_core_edge(snapshot + 250);
+      sweep_link(update_link[update], snapshot + 985);
+    end else begin
+      wait_core_edge(snapshot + 985);
+      sweep_link(update_link[update]);
+    end
+  endtask
+
   // Poll UPDATE_COUNT through one update's shadow write, swap and copy
   task automatic watch_update(int update);
     logic [31:0] count;
@@ -1141,6 +1188,11 @@ module stap_tb;
     longint last;
     last = edge_of(sample_count - 1);
     forever begin
+      if (sweep_mode)
+        for (int update = 2; update < 4 && update < update_total; update++)
+          if (!update_watched[update] && core_edge + 1000 > edge_of(update_snapshot[update])
+              && core_edge < edge_of(update_snapshot[update]) + 200)
+            straddle_sweep(update, update == 2);
       if (sweep_mode)
         for (int update = 0; update < update_total; update++)
           if (!update_watched[update] && core_edge > edge_of(update_snapshot[update]) + 850
@@ -1223,6 +1275,8 @@ module stap_tb;
     cycle_offset_known = 1'b0;
     sweeps = 0;
     overlapped_sweeps = 0;
+    write_straddles = 0;
+    copy_straddles = 0;
     spurious_interrupts = 0;
     epoch_measurements = 0;
     final_epoch_done = 1'b0;
@@ -1286,8 +1340,13 @@ module stap_tb;
                       link_update_count[link]));
     end
     check(overlapped_sweeps > 0, "no weight sweep overlapped an update");
-    if (sweep_mode)
+    note($sformatf("%0d sweeps straddled a first shadow write and %0d a copy after the swap", write_straddles,
+                   copy_straddles));
+    if (sweep_mode) begin
       check(odd_counts > 0, "UPDATE_COUNT never read odd during an update");
+      check(write_straddles > 0, "no sweep straddled the first shadow write of an update");
+      check(copy_straddles > 0, "no sweep straddled the copy after a swap");
+    end
 
     if (figures)
       report_figures();
@@ -2308,12 +2367,16 @@ module stap_tb;
   endfunction
 
   // Recover from a reset and check the core state it leaves
-  task automatic recover(int kind, string what);
+  // Time the recovery from the release, or from the end of a transfer that was taken
+  // after the release and still held the bus
+  task automatic recover(int kind, string what, real busy_until = 0.0);
     real released;
     logic [31:0] data;
     released = (kind == 1) ? fabric_release_time : core_release_time;
     if (kind == 2 && fabric_release_time > released)
       released = fabric_release_time;
+    if (busy_until > released)
+      released = busy_until;
     wait_ready(30);
     check(now_ps() - released < 24.0 * fabric_period_ps(),
           $sformatf("no OKAY until %0.1f ns after the %0s ended (%0s)", (now_ps() - released) / 1000.0,
@@ -2517,7 +2580,7 @@ module stap_tb;
       else
         probe_error[core_edges]++;
     end
-    recover(kind, what);
+    recover(kind, what, result.end_time);
     verify_pool(index, {"after ", what});
   endtask
 

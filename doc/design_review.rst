@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before the RTL was written,
 by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. A second pass added cases R2-1
-to R2-4. Every finding below was fixed in the plan, and the specification
+to R2-5. Every finding below was fixed in the plan, and the specification
 carries the fix, except R2-4, whose fix is a check of the final GDS. The
 last column names the test run (``stap_tb`` with its plusargs), the flow
 stage or the script that covers it.
@@ -168,6 +168,16 @@ stage or the script that covers it.
      - ``make check-layers``; ``make own-checks-bad`` fails it on a GDS
        with shapes in the keep-out and above the die. The release run's
        GDS fails it (run record *Keep-out check of the final GDS*).
+   * - R2-5
+     - A sweep of the shadow weights that starts before the engine's first
+       shadow write of an update, or before the copy after the swap, and
+       ends after it reads a mixed weight set under one ``UPDATE_COUNT``.
+     - serious
+     - Firmware takes a sweep only if ``UPDATE_COUNT`` reads the same even
+       value before and after it (specification, Weight RAMs).
+     - ``+test=sweep`` times one sweep across the first shadow write and
+       one across the copy after the swap, logs each as rejected by the
+       rule, and fails if either case is missing
 
 Change after the RTL freeze
 ---------------------------

@@ -56,3 +56,5 @@ activity-case:
 	else \
 	  echo "$(ACTIVITY_CASE): failed, but not by a probe"; exit 1; \
 	fi
+
+own-checks: check-activity

@@ -81,7 +81,8 @@
       "+test=registers",
       "+test=resets",
       "+test=random_resets +seed=1",
-      "+test=random_resets +seed=2"
+      "+test=random_resets +seed=2",
+      "+test=meetings"
     ],
     "timescale": "1ns/1ps"
   },

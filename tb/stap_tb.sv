@@ -2649,6 +2649,513 @@ module stap_tb;
                    okay_after_reset, error_after_reset));
   endtask
 
+  // Meetings of two requests on one register, RAM or state
+  localparam logic [111:0] MEETING_SAMPLE = 112'h030A;
+  localparam logic [111:0] MEETING_FULL = {7{16'h4040}};
+  localparam logic [31:0] MEETING_CARRIER_RATE = 32'h0100_0000;
+  localparam logic [31:0] MEETING_OLD_RATE = 32'h0100_0000;
+  localparam logic [31:0] MEETING_NEW_RATE = 32'h0001_0000;
+  localparam logic [31:0] MEETING_BEAM_SUM = 32'd1472;
+  logic [111:0] meeting_word = '0;
+  bit meeting_stream_on = 1'b0;
+  bit meeting_streaming = 1'b0;
+  int meeting_zones [3] = '{default: 0};
+
+  task automatic meeting_stream();
+    longint next;
+    next = core_edge + 3;
+    while (meeting_stream_on) begin
+      drive_sample(next, meeting_word);
+      next = next + SAMPLE_PERIOD;
+    end
+    meeting_streaming = 1'b0;
+  endtask
+
+  task automatic start_meeting_stream(logic [111:0] word);
+    meeting_word = word;
+    meeting_stream_on = 1'b1;
+    meeting_streaming = 1'b1;
+    fork
+      meeting_stream();
+    join_none
+  endtask
+
+  // Stop the stream and let its last take pass
+  task automatic stop_meeting_stream();
+    meeting_stream_on = 1'b0;
+    wait (!meeting_streaming);
+    wait_core(SAMPLE_PERIOD + 4);
+  endtask
+
+  // Place an edge against a transfer: 0 up to the end of its address phase, 2 after its
+  // response, 1 in between
+  function automatic int transfer_zone(longint number, transfer_t result);
+    if (number <= result.taken_edge)
+      return 0;
+    if (number > result.end_edge)
+      return 2;
+    return 1;
+  endfunction
+
+  function automatic void judge_meeting(string meeting, int zone, bit event_first, bit transfer_first,
+                                        string detail);
+    meeting_zones[zone]++;
+    if (zone == 0)
+      check(event_first, $sformatf("%0s: %0s, expected the outcome of the earlier event", meeting, detail));
+    else if (zone == 2)
+      check(transfer_first, $sformatf("%0s: %0s, expected the outcome of the earlier transfer", meeting, detail));
+    else
+      check(event_first || transfer_first, $sformatf("%0s: %0s fits neither order", meeting, detail));
+  endfunction
+
+  // Report how the trials fell and require both orders to have been seen
+  function automatic void close_meeting(string meeting);
+    note($sformatf("%0s: %0d trials before the transfer, %0d during it, %0d after it", meeting,
+                   meeting_zones[0], meeting_zones[1], meeting_zones[2]));
+    check(meeting_zones[0] > 0 && meeting_zones[2] > 0, $sformatf("%0s: no trial fell on each side of the transfer",
+                                                                  meeting));
+    meeting_zones = '{default: 0};
+  endfunction
+
+  task automatic wait_update_count(int link, logic [15:0] target, int limit, string meeting);
+    logic [31:0] count;
+    for (int poll = 0; poll < limit; poll++) begin
+      read_word(link_address(link, UPDATE_COUNT), count);
+      if (count[15:0] == target) begin
+        checks++;
+        return;
+      end
+    end
+    fail($sformatf("%0s: link %0d UPDATE_COUNT %0d never reached %0d", meeting, link, count, target));
+  endtask
+
+  // Write a phase near the take of one sample. Link 0 runs four chips, one a take, from
+  // chip 3, so a take before the write wraps and dumps. Link 1 steps its carrier.
+  task automatic phase_write_meeting(bit carrier, int offset);
+    transfer_t result;
+    logic [15:0] address;
+    logic [31:0] written;
+    logic [31:0] phase;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint take;
+    int link;
+    bit event_first;
+    bit transfer_first;
+
+    link = carrier ? 1 : 0;
+    address = link_address(link, carrier ? CARRIER_PHASE : CODE_PHASE);
+    written = carrier ? 32'h4000_0000 : 32'h0;
+    write_word(address, carrier ? 32'h1000_0000 : 32'h0018_0000);
+    read_word(link_address(link, DUMP_COUNT), count_before);
+    take = core_edge + 70;
+    fork
+      drive_sample(take - 50, '0);
+      begin
+        wait_core_edge(take - offset);
+        ahb_transfer(1'b1, address, written, 3'd2, 1'b0, result);
+      end
+    join
+    wait_core_edge(take + 1);
+    read_word(address, phase);
+    read_word(link_address(link, DUMP_COUNT), count_after);
+    check(result.response == RESPONSE_OKAY, $sformatf("phase write near a take ended %0s",
+                                                      response_name(result.response)));
+    if (carrier) begin
+      event_first = (phase == written);
+      transfer_first = (phase == written + MEETING_CARRIER_RATE);
+    end else begin
+      event_first = (phase == written) && (count_after == count_before + 1);
+      transfer_first = (phase == written + 32'h0008_0000) && (count_after == count_before);
+    end
+    judge_meeting(carrier ? "carrier phase write meets a take" : "code phase write meets a take",
+                  transfer_zone(take, result), event_first, transfer_first,
+                  $sformatf("take at edge %0d, transfer %0d to %0d, phase 0x%08h, %0d dumps", take,
+                            result.taken_edge, result.end_edge, phase, count_after - count_before));
+  endtask
+
+  // Flip chip 0 of link 2 near a take. Its code is one chip long, so every take dumps
+  // and DUMP_PI shows the chip that the take used.
+  task automatic code_write_meeting(int offset);
+    transfer_t result;
+    logic [31:0] word;
+    logic [31:0] sum;
+    logic [31:0] old_sum;
+    longint take;
+
+    read_word(code_address(2, 0), word);
+    old_sum = word[0] ? -MEETING_BEAM_SUM : MEETING_BEAM_SUM;
+    take = core_edge + 70;
+    fork
+      drive_sample(take - 50, MEETING_SAMPLE);
+      begin
+        wait_core_edge(take - offset);
+        ahb_transfer(1'b1, code_address(2, 0), ~word, 3'd2, 1'b0, result);
+      end
+    join
+    wait_core_edge(take + 1);
+    read_word(link_address(2, DUMP_EI + 16'h8), sum);
+    check(result.response == RESPONSE_OKAY, $sformatf("code write near a take ended %0s",
+                                                      response_name(result.response)));
+    judge_meeting("code word write meets a take", transfer_zone(take, result), sum == old_sum, sum == -old_sum,
+                  $sformatf("take at edge %0d, transfer %0d to %0d, DUMP_PI 0x%08h", take, result.taken_edge,
+                            result.end_edge, sum));
+  endtask
+
+  // Change a rate of link 3 while six samples stream. Its code spans the whole 32-bit
+  // phase, so both phases advance modulo 2^32.
+  task automatic rate_write_meeting(bit carrier, int offset);
+    transfer_t result;
+    logic [15:0] rate_address;
+    logic [15:0] phase_address;
+    logic [31:0] phase;
+    longint first;
+    int low;
+    int high;
+    bit found;
+
+    rate_address = link_address(3, carrier ? CARRIER_RATE : CODE_RATE);
+    phase_address = link_address(3, carrier ? CARRIER_PHASE : CODE_PHASE);
+    write_word(rate_address, MEETING_OLD_RATE);
+    write_word(phase_address, 32'h0);
+    first = core_edge + 60;
+    fork
+      for (int n = 0; n < 6; n++)
+        drive_sample(first + SAMPLE_PERIOD * n, '0);
+      begin
+        wait_core_edge(first + 50 + 2 * SAMPLE_PERIOD - offset);
+        ahb_transfer(1'b1, rate_address, MEETING_NEW_RATE, 3'd2, 1'b0, result);
+      end
+    join
+    wait_core_edge(first + 5 * SAMPLE_PERIOD + 51);
+    read_word(phase_address, phase);
+
+    // Takes up to the address phase keep the old rate, takes after the response use the new one
+    low = 0;
+    high = 0;
+    for (int n = 0; n < 6; n++) begin
+      if (first + SAMPLE_PERIOD * n + 50 <= result.taken_edge)
+        low++;
+      if (first + SAMPLE_PERIOD * n + 50 <= result.end_edge)
+        high++;
+    end
+    found = 1'b0;
+    for (int takes = low; takes <= high; takes++)
+      if (phase == MEETING_OLD_RATE * takes + MEETING_NEW_RATE * (6 - takes))
+        found = 1'b1;
+    checks++;
+    if (!found)
+      fail($sformatf("%0s rate write meets a take: phase 0x%08h after 6 takes, expected %0d to %0d at the old rate",
+                     carrier ? "carrier" : "code", phase, low, high));
+    if (low == high)
+      meeting_zones[0]++;
+    else
+      meeting_zones[1]++;
+  endtask
+
+  // Meet an epoch with a read of EPOCH_CODE_PHASE or a write of CODE_PHASE on link 3,
+  // with no takes running
+  task automatic epoch_meeting(bit write, int offset, int trial);
+    transfer_t result;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    longint start;
+    longint copy;
+
+    new_value = 32'h0100_0000 * 32'(trial + 1) + 32'h0004_2000;
+    if (write) begin
+      drive_epoch(core_edge + 2);
+      wait_core(3);
+    end else begin
+      write_word(link_address(3, CODE_PHASE), new_value);
+    end
+    read_word(link_address(3, EPOCH_CODE_PHASE), old_value);
+    start = core_edge + 20;
+    fork
+      drive_epoch(start + offset);
+      begin
+        wait_core_edge(start);
+        ahb_transfer(write, link_address(3, write ? CODE_PHASE : EPOCH_CODE_PHASE), new_value, 3'd2, 1'b0, result);
+      end
+    join
+    wait_core(4);
+    if (write)
+      read_word(link_address(3, EPOCH_CODE_PHASE), data);
+    else
+      data = result.data;
+    check(result.response == RESPONSE_OKAY, $sformatf("transfer at an epoch ended %0s",
+                                                      response_name(result.response)));
+
+    // The copy is made two edges after the epoch is sampled
+    copy = start + offset + 2;
+    if (write)
+      judge_meeting("epoch meets a CODE_PHASE write", transfer_zone(copy, result), data == old_value,
+                    data == new_value, $sformatf("copy at edge %0d, transfer %0d to %0d, EPOCH_CODE_PHASE 0x%08h",
+                                                 copy, result.taken_edge, result.end_edge, data));
+    else
+      judge_meeting("epoch meets an EPOCH_CODE_PHASE read", transfer_zone(copy, result), data == new_value,
+                    data == old_value, $sformatf("copy at edge %0d, transfer %0d to %0d, read 0x%08h",
+                                                 copy, result.taken_edge, result.end_edge, data));
+  endtask
+
+  // Clear the dump bit of link 2 near a take that dumps
+  task automatic irq_clear_meeting(int offset);
+    transfer_t result;
+    logic [31:0] pending;
+    longint take;
+
+    take = core_edge + 70;
+    fork
+      drive_sample(take - 50, MEETING_SAMPLE);
+      begin
+        wait_core_edge(take - offset);
+        ahb_transfer(1'b1, IRQ_STATUS_ADDRESS, 32'h4, 3'd2, 1'b0, result);
+      end
+    join
+    wait_core_edge(take + 1);
+    read_word(IRQ_STATUS_ADDRESS, pending);
+    judge_meeting("dump meets an IRQ_STATUS clear", transfer_zone(take, result), !pending[2], pending[2],
+                  $sformatf("take at edge %0d, transfer %0d to %0d, IRQ_STATUS 0x%02h", take, result.taken_edge,
+                            result.end_edge, pending));
+  endtask
+
+  // Read the six dump words of link 2 between two reads of DUMP_COUNT. Every chip of its
+  // eight-chip code is +1, so one dump has equal early, prompt and late sums.
+  task automatic dump_read_meeting(output bit consistent);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] values [6];
+
+    read_word(link_address(2, DUMP_COUNT), count_before);
+    for (int part = 0; part < 6; part++)
+      read_word(link_address(2, DUMP_EI + 16'(4 * part)), values[part]);
+    read_word(link_address(2, DUMP_COUNT), count_after);
+    consistent = (count_before == count_after);
+    if (consistent)
+      check(values[0] == values[2] && values[2] == values[4] && values[1] == values[3] && values[3] == values[5],
+            $sformatf("dump meets a read of the dump words: DUMP_COUNT %0d before and after, words %h %h %h %h %h %h",
+                      count_before, values[0], values[1], values[2], values[3], values[4], values[5]));
+    else
+      check(count_after - count_before <= 1,
+            $sformatf("dump meets a read of the dump words: DUMP_COUNT went from %0d to %0d", count_before,
+                      count_after));
+  endtask
+
+  // Restart the engine with a given CTRL, then wait for the initialization
+  task automatic meeting_restart(logic [31:0] ctrl);
+    write_word(CTRL_ADDRESS, ctrl | 32'h100);
+    wait_init_done();
+  endtask
+
+  // Run an update of link 0 with AMPLITUDE written before or after its reference take.
+  // The start weights are 0, so the new weights are 0 exactly when A was 0 at the take.
+  task automatic amplitude_meeting(bit early);
+    transfer_t result;
+    logic [31:0] weight;
+    longint snapshot;
+    int zone;
+
+    write_word(link_address(0, AMPLITUDE), 32'h0);
+    meeting_restart(32'h0008_0010);
+    for (int n = 0; n < 3; n++)
+      drive_sample(core_edge + SAMPLE_PERIOD, MEETING_FULL);
+    wait_core(SAMPLE_PERIOD);
+    write_word(CTRL_ADDRESS, 32'h0008_0011);
+    snapshot = core_edge + 4;
+    fork
+      drive_sample(snapshot, MEETING_FULL);
+      begin
+        wait_core_edge(early ? snapshot + 5 : snapshot + 51);
+        ahb_transfer(1'b1, link_address(0, AMPLITUDE), 32'd4000, 3'd2, 1'b0, result);
+      end
+    join
+    zone = transfer_zone(snapshot + 50, result);
+    check(zone == (early ? 2 : 0), $sformatf("AMPLITUDE write meets the reference take: transfer %0d to %0d, take at %0d",
+                                             result.taken_edge, result.end_edge, snapshot + 50));
+    wait_core_edge(snapshot + 1000);
+    read_word(weight_address(0, 0), weight);
+    judge_meeting("AMPLITUDE write meets the reference take", zone, weight == 0, weight != 0,
+                  $sformatf("take at edge %0d, transfer %0d to %0d, new weight 0x%08h", snapshot + 50,
+                            result.taken_edge, result.end_edge, weight));
+    write_word(CTRL_ADDRESS, 32'h0008_0010);
+  endtask
+
+  task automatic test_meetings();
+    logic [31:0] data;
+    logic [31:0] count;
+    int consistent;
+    int overlapped;
+    bit whole;
+
+    power_on(1'b0);
+
+    // Set every register that the trials use, without relying on reset values
+    note("setting up the links");
+    write_word(P_INIT_ADDRESS, P_INIT_RESET);
+    write_word(W_START_ADDRESS, W_START_RESET);
+    write_word(W_START_TAP_ADDRESS, 32'h0);
+    meeting_restart(CTRL_RESET);
+    for (int link = 0; link < LINKS; link++) begin
+      write_word(link_address(link, CARRIER_RATE), (link == 1) ? MEETING_CARRIER_RATE : 32'h0);
+      write_word(link_address(link, CODE_RATE), (link == 0 || link == 2) ? 32'h0008_0000 : 32'h0);
+      write_word(link_address(link, CODE_LENGTH), (link == 0) ? 32'd4 : (link == 2) ? 32'd1 : 32'd8192);
+      write_word(link_address(link, AMPLITUDE), 32'h0);
+      write_word(link_address(link, CARRIER_PHASE), 32'h0);
+      write_word(link_address(link, CODE_PHASE), 32'h0);
+      write_word(code_address(link, 0), 32'h0);
+    end
+    write_word(IRQ_ENABLE_ADDRESS, 32'h0);
+
+    // Move each write across a take, one core cycle at a time
+    note("phase, code and rate writes near a take");
+    for (int offset = -2; offset <= 40; offset++)
+      phase_write_meeting(1'b0, offset);
+    close_meeting("code phase write meets a take");
+    for (int offset = -2; offset <= 40; offset++)
+      phase_write_meeting(1'b1, offset);
+    close_meeting("carrier phase write meets a take");
+    for (int offset = -2; offset <= 40; offset++)
+      code_write_meeting(offset);
+    close_meeting("code word write meets a take");
+    for (int offset = -2; offset <= 40; offset++)
+      irq_clear_meeting(offset);
+    close_meeting("dump meets an IRQ_STATUS clear");
+    for (int offset = -2; offset <= 40; offset += 6) begin
+      rate_write_meeting(1'b1, offset);
+      rate_write_meeting(1'b0, offset);
+    end
+    note($sformatf("rate write meets a take: %0d trials with one split of old and new rates, %0d with a choice",
+                   meeting_zones[0], meeting_zones[1]));
+    meeting_zones = '{default: 0};
+
+    // Move an epoch across a read of its copy and across a write of the live phase
+    note("epochs near a transfer");
+    for (int offset = -8; offset <= 32; offset++)
+      epoch_meeting(1'b0, offset, offset + 8);
+    close_meeting("epoch meets an EPOCH_CODE_PHASE read");
+    for (int offset = -8; offset <= 32; offset++)
+      epoch_meeting(1'b1, offset, offset + 8);
+    close_meeting("epoch meets a CODE_PHASE write");
+
+    // Read the dump words while dumps come every eight samples
+    note("dump words read while dumps land");
+    write_word(link_address(2, CODE_LENGTH), 32'd8);
+    background_on = 1'b1;
+    fork
+      background_stream();
+    join_none
+    consistent = 0;
+    overlapped = 0;
+    for (int sweep = 0; sweep < 16; sweep++) begin
+      dump_read_meeting(whole);
+      if (whole)
+        consistent++;
+      else
+        overlapped++;
+    end
+    background_on = 1'b0;
+    wait_core(2 * SAMPLE_PERIOD);
+    note($sformatf("dump meets a read of the dump words: %0d sweeps between equal counts, %0d overtaken by a dump",
+                   consistent, overlapped));
+    check(consistent > 0 && overlapped > 0, "dump meets a read of the dump words: the sweeps did not fall both ways");
+    write_word(link_address(2, CODE_LENGTH), 32'd1);
+
+    // Empty the accumulators with one take at chip +1
+    write_word(code_address(2, 0), 32'h0);
+    drive_sample(core_edge + 2, '0);
+    wait_core(SAMPLE_PERIOD + 4);
+
+    // Take a sample whose weight reads overlap the initialization
+    note("sample during the initialization");
+    write_word(CTRL_ADDRESS, CTRL_RESET | 32'h100);
+    drive_sample(core_edge + 2, MEETING_SAMPLE);
+    wait_core(SAMPLE_PERIOD + 4);
+    read_word(STATUS_ADDRESS, data);
+    read_word(link_address(2, DUMP_EI + 16'h8), count);
+    check(!data[0], $sformatf("sample meets the initialization: STATUS 0x%08h, the initialization ended first", data));
+    check(count == 0, $sformatf("sample meets the initialization: DUMP_PI 0x%08h, expected 0", count));
+    wait_init_done();
+    drive_sample(core_edge + 2, MEETING_SAMPLE);
+    wait_core(SAMPLE_PERIOD + 4);
+    expect_word(link_address(2, DUMP_EI + 16'h8), MEETING_BEAM_SUM, '1, "sample after the initialization, DUMP_PI");
+
+    // Restart while link 0 writes its shadow weights
+    note("restart meets an update");
+    write_word(STATUS_ADDRESS, STATUS_STICKY);
+    start_meeting_stream(MEETING_FULL);
+    write_word(CTRL_ADDRESS, 32'h0008_00F1);
+    count = 0;
+    for (int poll = 0; poll < 200 && !count[0]; poll++)
+      read_word(link_address(0, UPDATE_COUNT), count);
+    check(count[0], $sformatf("restart meets an update: link 0 UPDATE_COUNT %0d never odd", count));
+    write_word(CTRL_ADDRESS, 32'h0008_00F1 | 32'h100);
+
+    // Read a shadow weight while the initialization writes it
+    read_word(weight_address(0, 0), data);
+    check(data == W_START_RESET, $sformatf("shadow weight read meets the initialization: 0x%08h", data));
+    write_word(W_START_ADDRESS, 32'h1234_5678);
+    write_word(W_START_TAP_ADDRESS, 32'd5);
+    write_word(P_INIT_ADDRESS, 32'h00C0_0000);
+    wait_init_done();
+    for (int link = 0; link < LINKS; link++)
+      expect_word(link_address(link, UPDATE_COUNT), 32'h0, '1, "restart meets an update: UPDATE_COUNT after it");
+    expect_word(weight_address(0, 0), W_START_RESET, '1, "restart meets an update: start weight of link 0, tap 0");
+    expect_word(weight_address(0, 5), 32'h0, '1, "start values written during the initialization: link 0, tap 5");
+    expect_word(weight_address(3, 0), W_START_RESET, '1, "restart meets an update: start weight of link 3, tap 0");
+
+    // See link 0 update first after the restart, from the P_INIT of the initialization
+    wait_update_count(0, 16'd2, 120, "restart meets an update");
+    for (int link = 1; link < LINKS; link++)
+      expect_word(link_address(link, UPDATE_COUNT), 32'h0, '1, "restart meets an update: link after link 0");
+    read_word(STATUS_ADDRESS, data);
+    check(data[8] == 1'b0, $sformatf("start values written during the initialization: STATUS 0x%08h, P_INIT taken too early",
+                                     data));
+
+    // Take the new start values at the next initialization
+    write_word(CTRL_ADDRESS, 32'h0008_00F1 | 32'h100);
+    read_word(weight_address(0, 5), data);
+    check(data == 32'h1234_5678, $sformatf("shadow weight read meets the initialization: 0x%08h", data));
+    write_word(STATUS_ADDRESS, STATUS_STICKY);
+    wait_init_done();
+    expect_word(weight_address(0, 0), 32'h0, '1, "start values at the next initialization: link 0, tap 0");
+    wait_update_count(0, 16'd2, 120, "start values at the next initialization");
+    read_word(STATUS_ADDRESS, data);
+    check(data[8] == 1'b1, $sformatf("start values at the next initialization: STATUS 0x%08h, negative P_INIT not taken",
+                                     data));
+    stop_meeting_stream();
+
+    // Change m and clear enable during an update, with zero samples
+    note("CTRL write meets an update");
+    write_word(P_INIT_ADDRESS, P_INIT_RESET);
+    write_word(W_START_ADDRESS, W_START_RESET);
+    write_word(W_START_TAP_ADDRESS, 32'h0);
+    meeting_restart(32'h0001_0010);
+    write_word(STATUS_ADDRESS, STATUS_STICKY);
+    start_meeting_stream('0);
+    wait_core(3 * SAMPLE_PERIOD);
+    write_word(CTRL_ADDRESS, 32'h0001_0011);
+    wait_core(2 * SAMPLE_PERIOD);
+    write_word(CTRL_ADDRESS, 32'h0000_0010);
+    wait_update_count(0, 16'd2, 120, "CTRL write meets an update");
+    expect_word(STATUS_ADDRESS, 32'h1, '1, "CTRL write meets an update: STATUS after the update with m = 1");
+    write_word(CTRL_ADDRESS, 32'h0000_0011);
+    wait_update_count(0, 16'd4, 120, "CTRL write meets an update");
+    expect_word(STATUS_ADDRESS, 32'h101, '1, "CTRL write meets an update: STATUS after the next update with m = 0");
+    stop_meeting_stream();
+
+    // Write AMPLITUDE on either side of the reference take of an update
+    note("AMPLITUDE write meets the reference take");
+    write_word(W_START_ADDRESS, 32'h0);
+    write_word(CTRL_ADDRESS, 32'h0);
+    write_word(link_address(0, CODE_LENGTH), 32'd32);
+    write_word(link_address(0, CODE_RATE), 32'h0);
+    write_word(link_address(0, CODE_PHASE), 32'h0);
+    amplitude_meeting(1'b1);
+    amplitude_meeting(1'b0);
+    close_meeting("AMPLITUDE write meets the reference take");
+  endtask
+
   // Start the watchdog and the run
   initial begin
     longint limit_us;
@@ -2678,6 +3185,7 @@ module stap_tb;
       "registers":    test_registers();
       "resets":       test_resets();
       "random_resets": test_random_resets();
+      "meetings":     test_meetings();
       default:        fail({"unknown test ", test_name});
     endcase
     finish_run();

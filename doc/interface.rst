@@ -120,6 +120,10 @@ Offset  Name                      Type  Reset  Fields
 0x44    ``SWAP_CYCLE``            RO    0      ``CYCLE`` at the last swap of this link
 ======  ========================  ====  =====  ==========================================
 
+Write ``CODE_PHASE`` with a chip number below ``CODE_LENGTH``. The early and
+late chips subtract N at most once, so a larger chip number gives wrong
+chips.
+
 Code and weight windows
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -139,43 +143,96 @@ cycles.
 Where requests meet
 -------------------
 
-=============================================  =====================================================
-Case                                           Outcome
-=============================================  =====================================================
-Firmware access to a code RAM in a cycle in    The correlator goes first. The firmware access is
-which its correlator reads it                  done in the next cycle that the correlator leaves
-                                               free, and the transfer waits for it.
-Firmware read of the shadow weights while the  The engine goes first and the read waits. The data
-engine writes them or the RAMs swap            can mix old and new weights; ``UPDATE_COUNT`` tells.
-``epoch`` in the cycle of a take               The copy holds the phase from before the take if the
-                                               take is at edge t + 2 or later (see the spec).
-``epoch`` in the cycle of a swap               No interaction: the epoch copies only phases.
-Register write during an update                ``CTRL.m``, ``P_INIT``, ``W_START`` and
-                                               ``W_START_TAP`` are read at the start of each update
-                                               or initialization, so a write takes effect at the
-                                               next one.
-Write of a phase in the cycle of a take        The written value wins; the take's advance is lost.
-                                               The take still accumulates, and its wrap is decided
-                                               from the old phase.
-Write of ``CODE_PHASE``, a code word or        The new chips are fetched within 9 cycles. A write
-``CODE_LENGTH`` within 9 cycles before a take  that lands 9 cycles or less before a take acts after
-                                               it: the take uses the old chips and length.
-``CODE_PHASE`` written with a chip number of   Not allowed. The early and late chips subtract N at
-N or more                                      most once, so such a phase gives wrong chips.
-Code RAM or weight window access in            Acknowledged without touching the RAM; read data is
-``mbist`` mode                                 undefined.
-A sticky bit set by hardware in the cycle      The bit stays set.
-that firmware clears it
-A sample during a core reset                   Ignored. The first sample after the reset is
-                                               accepted.
-A sample during the start-up initialization    Accepted into the tap line; its beam outputs are 0.
-A transfer during a core reset, or in the      ERROR, nothing written.
-first two cycles after the core reset ends
-A transfer during a fabric reset               Not seen: the slave is in reset and holds
-                                               ``hreadyout`` high.
-A transfer at the first or second              Not seen: the slave's own reset synchronizer
-``fabric_clk`` edge after ``fabric_rst_n``     still holds it, ``hreadyout`` stays high.
-rises
-A transfer at the third or fourth edge after   ERROR, because the slave has not yet seen the
-``fabric_rst_n`` rises                         core's ready level again. OKAY from the fifth.
-=============================================  =====================================================
+Two requests can reach one register, RAM or piece of state in the same
+cycle. The table gives what you see in each case and the bench run whose log
+shows it, with the message to look for.
+
+Where a firmware transfer meets an event of the hardware (a take, an epoch,
+a dump or an update), the order is free while the transfer is in progress.
+An event at or before the ``fabric_clk`` edge that ends the address phase
+always acts first, and one after the edge that ends the response always
+acts second. The core reads or writes a register in one cycle, so a read
+returns the whole value from before or after a change, never a mix.
+
+==================================  =================================================  ===========================================
+Meeting                             Outcome                                            Bench run and message
+==================================  =================================================  ===========================================
+``CODE_PHASE`` written near a take  If the take acts first, it uses the old phase and  ``meetings``, "code phase write meets a
+                                    chips and makes its wrap and dump, and the         take"
+                                    written value then replaces its advance. If the
+                                    write acts first, the take starts from the
+                                    written phase.
+``CARRIER_PHASE`` written near a    If the take acts first, its advance is lost and    ``meetings``, "carrier phase write meets
+take                                the phase holds the written value. Otherwise the   a take"
+                                    take advances the written phase.
+``CARRIER_RATE`` or ``CODE_RATE``   Each take uses the whole old rate or the whole     ``meetings``, "rate write meets a take"
+written while the link takes        new one.
+samples
+``CODE_LENGTH`` written near a      The take uses the old length for its chips and     ``registers``, "length writes near a
+take                                its wrap, or the new length for both.              take" (the new length is checked from 10
+                                                                                       core cycles after the response)
+Code word written or read while     The correlator's reads go first, and the firmware  ``meetings``, "code word write meets a
+its correlator reads the code RAM   access is done in the next free cycle, so the      take", and ``registers``, "code RAMs
+                                    transfer takes a few cycles longer. A take during  while the correlators run"
+                                    a write uses the old chips or the new ones.
+``AMPLITUDE`` written near the      The update's reference is formed from the old      ``meetings``, "AMPLITUDE write meets the
+take that gives an update its       amplitude or from the new one.                     reference take"
+reference
+``epoch`` in the cycle of a take    The copy at edge t + 2 holds every take up to      ``workload``, "FIGURE latency_cycles 50"
+                                    edge t + 1. With the take at edge 50, an epoch     and "FIGURE latency_spread_cycles 0"
+                                    sampled at edge 49 or later sees the new phase.
+``epoch`` at a sample that swaps    No interaction, because the epoch copies only      ``workload``, the same figures, which
+the weights                         phases.                                            include epochs at swap samples
+``epoch`` while you read            The read returns the old copy or the new one. An   ``meetings``, "epoch meets an
+``EPOCH_CODE_PHASE``                epoch between your reads of the carrier and code   EPOCH_CODE_PHASE read"
+                                    copies gives a pair from two epochs, so read both
+                                    well within one epoch interval.
+``epoch`` while you write           The copy holds the old phase or the written one.   ``meetings``, "epoch meets a CODE_PHASE
+``CODE_PHASE``                                                                         write"
+Shadow weight read while the        The engine goes first and the read waits. A sweep  ``sweep``, "UPDATE_COUNT odd in" and
+engine writes the shadow RAM or     of the shadow can mix old and new weights, so      "overlapped an update"
+the RAMs swap                       read ``UPDATE_COUNT`` before and after it.
+Shadow weight read while an         The initialization goes first, and the read        ``meetings``, "shadow weight read meets
+initialization writes the start     returns the new start weight.                      the initialization"
+weights
+``CTRL.restart`` during an update   The update is abandoned and never swaps. After     ``meetings``, "restart meets an update"
+                                    the initialization both weight RAMs hold the
+                                    start weights, ``UPDATE_COUNT`` of every link is
+                                    0 and the next update is link 0's. A sweep that
+                                    spans a restart can read 0 before and after, so
+                                    do not sweep while you restart the engine.
+``P_INIT``, ``W_START`` or          The values are taken at the next initialization.   ``meetings``, "start values written
+``W_START_TAP`` written during an   The one in progress keeps those it started with.   during the initialization" and "start
+update or an initialization                                                            values at the next initialization"
+``CTRL.m`` written during an        The update keeps the m it started with, and the    ``meetings``, "CTRL write meets an
+update                              next one uses the new value.                       update"
+``CTRL.enable`` cleared during an   The update ends, with its swap at the next         ``meetings``, "CTRL write meets an
+update                              accepted sample and its copy. No further slot      update"
+                                    starts while enable is 0.
+Dump while you read the dump        The six words change together at the wrap. A       ``meetings``, "dump meets a read of the
+words                               sequence of reads that a dump overtakes mixes two  dump words"
+                                    dumps, so read ``DUMP_COUNT`` before and after
+                                    the six words.
+``STATUS`` bit set by hardware in   The bit stays set.                                 ``overrun``, "STATUS.overrun cleared
+the cycle that you clear it                                                            while samples are dropped"
+``IRQ_STATUS`` bit set by a dump    The bit stays set. A dump after the response of    ``meetings``, "dump meets an IRQ_STATUS
+or update in the cycle that you     your clear always sets it again.                   clear"
+clear it
+A sample during a core reset        Ignored. The first sample after the reset is       ``overrun``, "samples during a core
+                                    accepted.                                          reset"
+A sample during the start-up        Accepted into the tap line, and its beam outputs   ``meetings``, "sample meets the
+initialization                      are 0.                                             initialization"
+A transfer during a core reset, or  ERROR, and nothing is written.                     ``resets``, "writes taken at edge", and
+at the first or second                                                                 ``random_resets``
+``fabric_clk`` edge after it ends
+A transfer that waits for its       ERROR, unless the core had already sent the        ``resets``, "core reset in each cycle of
+acknowledgement when the core       acknowledgement. A write that ends with ERROR may  a transfer" and "ended OKAY and"
+reset arrives                       have been done, so repeat it after the reset.
+A transfer during a fabric reset,   Not seen: the slave's own reset synchronizer       ``resets``, "writes during and right
+or at the first or second edge      still holds it, and ``hreadyout`` stays high.      after the resets"
+after ``fabric_rst_n`` rises
+A transfer at the third or fourth   ERROR, because the slave has not yet seen the      ``resets``, "writes during and right
+edge after ``fabric_rst_n`` rises   core's ready level again. OKAY from the fifth.     after the resets"
+Code RAM or weight window access    Acknowledged without touching the RAM. Read data   ``mbist``, "memory BIST running"
+in ``mbist`` mode                   is undefined.
+==================================  =================================================  ===========================================

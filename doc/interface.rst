@@ -207,8 +207,7 @@ update or an initialization                                                     
 ``CTRL.m`` written during an        The update keeps the m it started with, and the    ``meetings``, "CTRL write meets an
 update                              next one uses the new value.                       update"
 ``CTRL.enable`` cleared during an   The update ends, with its swap at the next         ``meetings``, "CTRL write meets an
-update                              accepted sample and its copy. No further slot      update"
-                                    starts while enable is 0.
+update                              accepted sample and its copy.                      update"
 Dump while you read the dump        The six words change together at the wrap. A       ``meetings``, "dump meets a read of the
 words                               sequence of reads that a dump overtakes mixes two  dump words"
                                     dumps, so read ``DUMP_COUNT`` before and after

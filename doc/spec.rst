@@ -287,7 +287,12 @@ abandons any update in progress and initializes:
   written with ``P = P_INIT * I`` (real diagonal, all else 0);
 * both weight RAMs get ``w_lk = W_START`` for ``k = W_START_TAP`` and 0 for
   every other tap, for every link;
-* the ``hold`` flags clear, and the slot sequence restarts at link 0.
+* the ``hold`` flags clear, and the slot sequence restarts at link 0;
+* every link's ``UPDATE_COUNT`` clears to 0.
+
+A weight sweep that spans an initialization can therefore read 0 before and
+after it. Firmware that sweeps while it may restart the engine also checks
+``STATUS.init_done`` before and after the sweep.
 
 ``STATUS.init_done`` is 0 while this runs and 1 after. ``P_INIT`` is a
 signed 24-bit value, and the reset value 0x400000 (1.0) gives a loading that

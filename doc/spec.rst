@@ -291,8 +291,8 @@ abandons any update in progress and initializes:
 * every link's ``UPDATE_COUNT`` clears to 0.
 
 A weight sweep that spans an initialization can therefore read 0 before and
-after it. Firmware that sweeps while it may restart the engine also checks
-``STATUS.init_done`` before and after the sweep.
+after it and still mix weight sets, so firmware does not write
+``CTRL.restart`` during a sweep.
 
 ``STATUS.init_done`` is 0 while this runs and 1 after. ``P_INIT`` is a
 signed 24-bit value, and the reset value 0x400000 (1.0) gives a loading that

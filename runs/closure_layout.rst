@@ -57,7 +57,7 @@ The last layout's sign-off figures come from ``signoff run --only
 slack,electrical`` on its final DEF (slack 60 of 60 items, hold +0.050 ns
 at the fast corner, electrical 28 of 28). Its design area is 2,516,477 um2, and the router and the routed
 repair ended with 0 violations and 0 antennas. The other sign-off checks
-were run later from a clean checkout (run record *Closure sign-off*).
+were run later from a clean checkout (run record *Release 1.0*).
 
 The routed repair's second and third rounds of the last layout gained
 nothing (+0.163 ns both times) and rerouted 2,326 and 899 nets. They are

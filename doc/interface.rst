@@ -189,9 +189,9 @@ the weights                         phases.                                     
                                     well within one epoch interval.
 ``epoch`` while you write           The copy holds the old phase or the written one.   ``meetings``, "epoch meets a CODE_PHASE
 ``CODE_PHASE``                                                                         write"
-Shadow weight read while the        The engine goes first and the read waits. A sweep  ``sweep``, "UPDATE_COUNT odd in" and
-engine writes the shadow RAM or     of the shadow can mix old and new weights, so      "overlapped an update"
-the RAMs swap                       read ``UPDATE_COUNT`` before and after it.
+Shadow weight read while the        The engine goes first and the read waits. A sweep  ``sweep``, "straddles the first shadow
+engine writes the shadow RAM or     of the shadow can mix old and new weights, so      write" and "straddles the copy after
+the RAMs swap                       read ``UPDATE_COUNT`` before and after it.         the swap", each rejected
 Shadow weight read while an         The initialization goes first, and the read        ``meetings``, "shadow weight read meets
 initialization writes the start     returns the new start weight.                      the initialization"
 weights

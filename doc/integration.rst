@@ -63,9 +63,9 @@ The corners are those of the kit's libraries.
 The timing models leave out the block's path exceptions that name a
 ``-through`` or ``-to`` point (the writer warns of each), such as the
 bounds of the clock-domain crossings inside the block. An arc that such an
-exception covers is therefore timed as a plain path, which can only make it
-tighter than in the block. Treat the models as estimates, and time the chip
-flat with ``stap.v``, the SPEF and the per-mode SDC for sign-off.
+exception covers is therefore timed without it. Treat the models as
+estimates, and time the chip flat with ``stap.v``, the SPEF and the
+per-mode SDC for sign-off.
 
 =========  ===========================================
 Corner     Libraries

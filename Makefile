@@ -296,7 +296,7 @@ define must_fail
 endef
 
 # A case that must fail with exactly the reasons in the file $(3)
-define must_fail_for
+define must_fail_as_listed
 	@echo "$(1): a case that must fail"
 	@$(2) > $(BUILD)/$(1).log 2>&1; status=$$?; cat $(BUILD)/$(1).log; \
 	if [ $$status -eq 0 ]; then echo "$(1): the check passed a bad case"; exit 1; fi; \
@@ -313,9 +313,9 @@ own-checks-bad: check-floorplan-bad check-reset-x-bad check-mbist-bad check-scan
 	$(call must_fail,check-ir-mbist,python3 scripts/check_ir.py tests/cases/ir_bad.json --mbist tests/cases/ir_mbist_bad.json)
 	@mkdir -p $(BUILD)
 	@python3 scripts/write_gds_case.py chip-layers $(BUILD)/layers_chip.gds
-	$(call must_fail_for,check-layers-chip,python3 scripts/check_layers.py $(BUILD)/layers_chip.gds,tests/cases/layers_chip.reasons)
+	$(call must_fail_as_listed,check-layers-chip,python3 scripts/check_layers.py $(BUILD)/layers_chip.gds,tests/cases/layers_chip.reasons)
 	@python3 scripts/write_gds_case.py keepout $(BUILD)/layers_keepout.gds
-	$(call must_fail_for,check-layers-keepout,python3 scripts/check_layers.py $(BUILD)/layers_keepout.gds,tests/cases/layers_keepout.reasons)
+	$(call must_fail_as_listed,check-layers-keepout,python3 scripts/check_layers.py $(BUILD)/layers_keepout.gds,tests/cases/layers_keepout.reasons)
 
 # Sign-off of the filled layout, then the checks of our own. Every part runs,
 # and any failure fails the target. SIGNOFF_FLAGS=--record writes the run's

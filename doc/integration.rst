@@ -30,8 +30,9 @@ reads the final database, which ``make finish`` builds, and runs the layout
 tool once for the netlists, the abstract and the constraints, and once for
 each corner. The GDS comes from ``make gds``, which merges the kit's
 cell and RAM layouts into the final DEF and adds density fill, and the
-hand-off folder holds it beside the other views. The views you receive
-were built at commit @HANDOFF_COMMIT@.
+hand-off folder holds it beside the other views. The views of release 1.0
+were built by ``make views`` from a clean checkout of commit 0274687. The
+commits after it up to the release change no input of the views.
 
 =======================  ============================================  ==========================================================
 File                     Contents                                      What you do with it
@@ -124,17 +125,18 @@ the chip's grid down to the taps adds to it. TopMetal2's global density
 rule (TM2.c, 25%) is left to the chip, whose straps must meet it over the
 block's area too.
 
-The figures below come from the sign-off of the release run (commit
-ce69903). Power is an estimate, because sign-off computes it at the typical
-corner only, from the activity of the bench's workload.
+The figures below come from the sign-off of release 1.0 (a clean-checkout
+``make signoff`` at commit 0274687). Power is an estimate, because sign-off
+computes it at the typical corner only, from the activity of the bench's
+workload. ``doc/spares_ir.rst`` gives the places of the worst drops.
 
 =======================================  ==================================
 Figure                                   Value
 =======================================  ==================================
-Power at the workload (estimate)         85.4 mW, about 71 mA at 1.2 V
-Power in memory BIST (estimate)          80.9 mW
-Static drop at the workload              0.55% on ``VDD``, 0.82% on ``VSS``
-Static drop at 1.25 times the workload   1.02%
+Power at the workload (estimate)         86.9 mW, about 72 mA at 1.2 V
+Power in memory BIST (estimate)          81.8 mW
+Static drop at the workload              0.56% on ``VDD``, 0.48% on ``VSS``
+Static drop at 1.25 times the workload   0.69% on ``VDD``, 0.59% on ``VSS``
 =======================================  ==================================
 
 Keep-out

@@ -25,6 +25,11 @@ Run                        Stage         WNS     TNS     Hold    Overflow  DRC  
 `place_modes`_             place_detail  0.431   0.000   --      --        --   2,323,629
 `place_modes`_             final         0.381   0.000   0.050   85        0    2,466,323
 `signoff_fill`_            sign-off      0.232   0.000   0.048   85        0    2,466,323
+`closure_layout`_          final         0.053   0.000   0.051   --        0    --
+`closure_layout`_          final         0.041   0.000   0.046   105       0    2,498,548
+`closure_layout`_          eco           0.117   0.000   0.055   100       0    2,517,821
+`closure_layout`_          final         0.163   0.000   0.059   95        0    2,516,477
+`release_1_0`_             sign-off      0.134   0.000   0.050   95        0    2,516,477
 =========================  ============  ======  ======  ======  ========  ===  ===========
 
 The hold figure of ``place_first`` is at the slow corner with ideal clocks,
@@ -43,12 +48,15 @@ before the clock tree.
 .. _signoff_release: signoff_release.rst
 .. _place_modes: place_modes.rst
 .. _signoff_fill: signoff_fill.rst
+.. _closure_layout: closure_layout.rst
+.. _release_1_0: release_1_0.rst
 
-The last whole sign-off run is recorded in `signoff_fill <signoff_fill.rst>`_, and earlier
-ones in `signoff_release <signoff_release.rst>`_ and `signoff_freeze <signoff_freeze.rst>`_. The mutant check's first
+The last whole sign-off run, that of release 1.0, is recorded in
+`release_1_0 <release_1_0.rst>`_, and earlier ones in `signoff_fill <signoff_fill.rst>`_, `signoff_release <signoff_release.rst>`_ and `signoff_freeze <signoff_freeze.rst>`_. The mutant check's first
 run and the bench's answer to its survivors are in `mutants_index <mutants_index.rst>`_.
 The density fill of the final GDS is recorded in `gds_fill <gds_fill.rst>`_, and the first
-keep-out check of the final GDS in `keepout_check <keepout_check.rst>`_.
+keep-out check of the final GDS in `keepout_check <keepout_check.rst>`_. The memory bypass
+and its scan check are in `memory_bypass <memory_bypass.rst>`_.
 
 ``signoff.csv`` is written by the sign-off command when ``make signoff``
 runs with ``SIGNOFF_FLAGS=--record``, and later runs are held to it. Do not

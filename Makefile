@@ -78,7 +78,7 @@ $(STAMPS)/floorplan: $(BUILD)/synth/stap.v flow/floorplan.tcl flow/settings.tcl 
 	$(stamp_inputs)
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(call layout_stage,floorplan)
-	@sed -n '/^Outline derivation/,/^  utilization/p;/^Regions/,/^  logic under/p' $(LOGS)/floorplan.log
+	@sed -n '/^Outline derivation/,/^  starting utilization/p;/^Regions/,/^  logic under/p' $(LOGS)/floorplan.log
 
 $(STAMPS)/pdn: $(BUILD)/floorplan.odb flow/pdn.tcl flow/settings.tcl FORCE
 	$(stamp_inputs)
@@ -207,14 +207,26 @@ timing: $(BUILD)/place_detail.odb
 # Global placement may leave a few cells over the keep-out's edge, so the
 # check reads the legalized placement
 check-floorplan: $(BUILD)/place_detail.def
-	python3 scripts/check_floorplan.py $(BUILD)/place_detail.def
+	python3 scripts/check_floorplan.py $(BUILD)/place_detail.def --netlist $(BUILD)/synth/stap.v
 
-# The case in tests/cases breaks the floorplan rules on purpose
-check-floorplan-bad:
-	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def; then \
+# The cases in tests/cases break the floorplan rules on purpose. The outline
+# of release 1.0 must fail on its starting utilization in particular.
+check-floorplan-bad: $(BUILD)/synth/stap.v
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --netlist $(BUILD)/synth/stap.v; then \
 	  echo "check-floorplan-bad: the check passed a bad layout"; exit 1; \
 	else \
 	  echo "check-floorplan-bad: failed as it must"; \
+	fi
+	@python3 scripts/check_floorplan.py tests/cases/floorplan_release_1_0.def --netlist $(BUILD)/synth/stap.v \
+	  > $(LOGS)/floorplan_release_1_0.log 2>&1; \
+	if [ $$? -eq 0 ]; then \
+	  echo "check-floorplan-bad: the check passed the outline of release 1.0"; exit 1; \
+	elif ! grep -q "^FAIL starting utilization .* more than one die step" $(LOGS)/floorplan_release_1_0.log; then \
+	  cat $(LOGS)/floorplan_release_1_0.log; \
+	  echo "check-floorplan-bad: the outline of release 1.0 failed, but not on its starting utilization"; exit 1; \
+	else \
+	  grep "^FAIL starting utilization" $(LOGS)/floorplan_release_1_0.log; \
+	  echo "check-floorplan-bad: the outline of release 1.0 failed as it must"; \
 	fi
 
 # Prove the stitched netlist equal to the RTL with scan_en held low. The

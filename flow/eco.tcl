@@ -36,22 +36,48 @@ proc cell_states {} {
 }
 
 # Pass the routed database on first. Extraction drops the router's patches,
-# so the database is written only between routing and extraction.
+# so a database is written only between routing and extraction: each round
+# writes its own, and it becomes the stage's result once the next
+# measurement shows that the round gained something.
 write_db $build_dir/eco.odb
+set round_db $build_dir/eco_round.odb
 
 # Repair in rounds until nothing is left: setup under its margin, hold,
 # antennas and the slew and load limits on the extracted wires. Setup keeps
 # the margin that sign-off's heavier wires take, and each round aims past it,
 # since the rerouted wires come out a little longer than their estimates.
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+# The rounds stop at the first one that gains nothing, and its changes are
+# dropped, because each round reroutes nets.
+set kept {}
+set dropped 0
+for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   extract_parasitics -for_timing
   set setup [worst_of -max]
   set hold [worst_of -min]
   set antennas [check_antennas]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set found [list $setup $hold $antennas $limits]
   puts [format "ECO round %d found setup %.3f, hold %.3f, %d antenna violations, %d slew and load violations" \
     $round $setup $hold $antennas $limits]
+
+  # Keep the last round only if it gained slack or removed a violation
+  if {$kept ne {}} {
+    lassign $kept kept_setup kept_hold kept_antennas kept_limits
+    set gained [expr {($kept_setup < $setup_margin && $setup > $kept_setup + 0.001) ||
+                      ($kept_hold < 0 && $hold > $kept_hold + 0.001) ||
+                      $antennas < $kept_antennas || $limits < $kept_limits}]
+    set worse [expr {($setup < min($kept_setup, $setup_margin) - 0.001) || ($hold < min($kept_hold, 0) - 0.001) ||
+                     $antennas > $kept_antennas || $limits > $kept_limits}]
+    if {!$gained || $worse} {
+      puts [format "ECO round %d gained nothing or lost ground, so its changes are dropped" [expr {$round - 1}]]
+      set dropped 1
+      break
+    }
+    file copy -force $round_db $build_dir/eco.odb
+  }
+  set kept $found
   if {$setup >= $setup_margin && $hold >= 0 && $antennas == 0 && $limits == 0} break
+  if {$round > $eco_rounds} break
 
   # Repair on the extracted wires, with the fill cells out of the way. The
   # decap has the same cell class as the fill cells, so they are removed by name.
@@ -121,11 +147,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
-  write_db $build_dir/eco.odb
+  write_db $round_db
 }
+file delete $round_db
 if {$round == 1} {
   puts "ECO: nothing to repair"
 }
 
-extract_parasitics -for_timing
-report_slack eco
+# Report the slack of the database that stands
+lassign $kept kept_setup kept_hold kept_antennas kept_limits
+puts [format "ECO result: setup %.3f, hold %.3f, %d antenna violations, %d slew and load violations" \
+  $kept_setup $kept_hold $kept_antennas $kept_limits]
+if {!$dropped} {
+  report_slack eco
+}

@@ -63,9 +63,6 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $width * $height}]
 }
-set netlist_area $cell_area
-set hold_area [expr {$hold_repair_bits * $hold_cells_per_bit * [master_area $hold_cell]}]
-set cell_area [expr {$cell_area + $hold_area}]
 set logic_per_register [expr {$cell_area / $register_area}]
 
 # Solve W * H - halos - (H / 4)^2 = cells / utilization with W = 1.5 H. The
@@ -82,15 +79,13 @@ set free_area [expr {$die_width * $die_height - $halo_area - $keepout_side * $ke
 
 # Print the derivation
 puts "Outline derivation"
-puts [format "  netlist cells after scan swap  %12.0f um2" $netlist_area]
-puts [format "  hold repair allowance          %12.0f um2 (%d bits x %.1f x %s)" $hold_area $hold_repair_bits $hold_cells_per_bit $hold_cell]
-puts [format "  standard cells                 %12.0f um2" $cell_area]
+puts [format "  netlist cells after scan swap  %12.0f um2" $cell_area]
 puts [format "  macros                         %12.0f um2, %.0f with %.0f um halos" $macro_area $halo_area $macro_halo]
 puts [format "  free area needed at %.0f%%       %12.0f um2" [expr {100 * $target_utilization}] $free_needed]
 puts [format "  height sqrt((free + halos) / (%.2f - %.4f)) = %.1f um" $aspect_ratio [expr {$keepout_share * $keepout_share}] $exact_height]
 puts [format "  derived outline %.2f x %.2f um, keep-out %.2f um square (not used)" $derived_width $derived_height $derived_keepout]
 puts [format "  fixed outline %.2f x %.2f um, keep-out %.2f um square" $die_width $die_height $keepout_side]
-puts [format "  utilization %.1f%% of %.0f um2" [expr {100 * $cell_area / $free_area}] $free_area]
+puts [format "  starting utilization %.2f%% of %.0f um2" [expr {100 * $cell_area / $free_area}] $free_area]
 
 # Make the die, rows and tracks
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

@@ -29,25 +29,25 @@ set keepout_share 0.25
 set keepout_row_margin 7.56
 set scan_flop sg13g2_sdfrbpq_1
 set plain_flop sg13g2_dfrbpq_1
-set hold_cell sg13g2_dlygate4sd3_1
-set hold_repair_bits 600
-set hold_cells_per_bit 1.5
 
-# Die steps of 12 by 8 um keep the ratio exact and every supply pin on grid
-set die_step_x 12.0
-set die_step_y 8.0
+# Die steps of 3 by 2 um are the smallest in whole microns that keep the
+# ratio at exactly 1.5 and the keep-out, a quarter of the height, on a 0.5 um
+# grid. One step moves the starting utilization by about 0.2 points, where
+# the earlier 12 by 8 um steps moved it by 0.8.
+set die_step_x 3.0
+set die_step_y 2.0
 
 # Core margins on the site and track grids keep the edge rails inside the die
 set core_margin_x 1.92
 set core_margin_y 1.68
 
 # The outline is fixed at the frozen netlist's derivation (52%, 1.5 to 1):
-# die 2,376 x 1,584 um, keep-out 396 um square. The floorplan stage still
+# die 2,385 x 1,590 um, keep-out 397.5 um square. The floorplan stage still
 # derives the outline of the current netlist, but only prints it beside the
 # starting utilization in the fixed one.
-set die_width 2376.0
-set die_height 1584.0
-set keepout_side 396.0
+set die_width 2385.0
+set die_height 1590.0
+set keepout_side 397.5
 
 # Floorplan: regions. Channels are sized from the registers of the units that
 # sit in them, scaled by the design's ratio of all cell area to register area.

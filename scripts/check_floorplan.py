@@ -68,6 +68,28 @@ def read_def(path):
     return units, die, components, pins, nets, special, section("NETS")
 
 
+def read_netlist_area(path, sizes, plain_flop, scan_flop):
+    """Standard-cell area of a flat netlist, with each plain flop as a scan flop"""
+    area, cells, unknown = 0.0, 0, []
+    keywords = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
+    for line in open(path):
+        match = re.match(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", line)
+        if not match or match.group(1) in keywords:
+            continue
+        master = match.group(1)
+        if master.startswith("RM_IHPSG13"):
+            continue
+        if master == plain_flop:
+            master = scan_flop
+        if master not in sizes:
+            unknown.append(master)
+            continue
+        width, height = sizes[master]
+        area += width * height
+        cells += 1
+    return area, cells, sorted(set(unknown))
+
+
 def rectangle_union_area(boxes):
     xs = sorted({x for box in boxes for x in (box[0], box[2])})
     area = 0.0
@@ -95,6 +117,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--final", action="store_true",
                         help="a finished layout, whose utilization is reported but not held to the start")
+    parser.add_argument("--netlist",
+                        help="the synthesized netlist, whose cells after the scan swap give the starting utilization")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -139,12 +163,40 @@ def main():
         if orient not in ("N", "FS"):
             fail("macro %s has orientation %s, not R0 or MX" % (name, orient))
     free = die_width * die_height - rectangle_union_area(halos + [keepout])
-    utilization = 100.0 * cell_area / free
     print("utilization: %.1f%% (%.0f um2 of cells in %.0f um2 left by macros, halos and keep-out)"
-          % (utilization, cell_area, free))
-    target = 100.0 * float(settings["target_utilization"])
-    if not args.final and abs(utilization - target) > 5.0:
-        fail("utilization %.1f%% is far from %.0f%%" % (utilization, target))
+          % (100.0 * cell_area / free, cell_area, free))
+
+    # Starting utilization: the netlist's cells after the scan swap over the
+    # area left by whole halos and the keep-out, as the outline is derived
+    if not args.final:
+        share = float(settings["keepout_share"])
+        if abs(side - share * die_height) > 0.001:
+            fail("keep-out %.2f um is not %.2f of the die height %.2f um" % (side, share, die_height))
+        if not args.netlist:
+            fail("starting utilization not checked: no netlist given")
+        else:
+            start_area, start_cells, unknown = read_netlist_area(
+                args.netlist, sizes, settings["plain_flop"], settings["scan_flop"])
+            for master in unknown:
+                fail("netlist cell %s has no size in the LEF" % master)
+            if start_cells == 0:
+                fail("no standard cell found in %s" % args.netlist)
+            halo_sum = sum((box[2] - box[0] + 2 * halo) * (box[3] - box[1] + 2 * halo)
+                           for master, x, y, orient, box in macros.values())
+
+            def starting(height):
+                width = height * die_width / die_height
+                return 100.0 * start_area / (width * height - halo_sum - (share * height) ** 2)
+
+            target = 100.0 * float(settings["target_utilization"])
+            start = starting(die_height)
+            step = abs(start - starting(die_height + float(settings["die_step_y"])))
+            print("starting utilization: %.2f%% (%.0f um2 of %d netlist cells after the scan swap in %.0f um2); "
+                  "one die step moves it by %.2f points" % (start, start_area, start_cells,
+                                                            die_width * die_height - halo_sum - (share * die_height) ** 2, step))
+            if abs(start - target) > step:
+                fail("starting utilization %.2f%% is more than one die step (%.2f points) from %.0f%%"
+                     % (start, step, target))
 
     # Metal in the keep-out and above TopMetal1
     for layer, width, coordinates in re.findall(r"(?:ROUTED|NEW) (\w+) (\d+)[^(]*((?:\( [-\d*]+ [-\d*]+(?: [-\d]+)? \) ?)+)", special):

@@ -7,10 +7,13 @@ import struct
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import read_settings
 from check_layers import read_keepout_side
 
-DIE_WIDTH, DIE_HEIGHT = 2376000, 1584000
 MICRON = 1000
+SETTINGS = read_settings(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl"))
+DIE_WIDTH = int(round(float(SETTINGS["die_width"]) * MICRON))
+DIE_HEIGHT = int(round(float(SETTINGS["die_height"]) * MICRON))
 METAL1, METAL2, METAL3, METAL1_FILL, TOP_METAL2, OUTLINE = (8, 0), (10, 0), (30, 0), (8, 22), (134, 0), (189, 0)
 
 

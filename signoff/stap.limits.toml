@@ -114,8 +114,9 @@ max = 1152
 figure = "bench_adapt_interval_cycles"
 max = 4608
 
-# Outline at RTL freeze: 52% utilization of the area left by the macros, their
-# halos and the keep-out gives a die of 2,376 x 1,584 um on the frozen netlist.
+# Outline at RTL freeze: the frozen netlist's standard cells after the scan
+# swap, at 52% of the area left by the macros, their halos and the keep-out,
+# give a die of 2,385 x 1,590 um with a keep-out of 397.5 um square.
 [[goal]]
 figure = "die_area_um2"
-max = 3763584
+max = 3792150

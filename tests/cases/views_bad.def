@@ -6,7 +6,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN stap ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 2376000 1584000 ) ;
+DIEAREA ( 0 0 ) ( 2385000 1590000 ) ;
 PINS 11 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT

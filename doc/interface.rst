@@ -2,7 +2,7 @@ STAP receiver interface
 =======================
 
 This is what you see at the ports and registers of ``stap``. The function
-behind them and the number formats are in :doc:`spec`.
+behind them and the number formats are in the *STAP receiver specification*.
 
 Ports
 -----
@@ -120,9 +120,10 @@ Offset  Name                      Type  Reset  Fields
 0x44    ``SWAP_CYCLE``            RO    0      ``CYCLE`` at the last swap of this link
 ======  ========================  ====  =====  ==========================================
 
-Write ``CODE_PHASE`` with a chip number below ``CODE_LENGTH``. The early and
-late chips subtract N at most once, so a larger chip number gives wrong
-chips.
+Write ``CODE_PHASE`` with a chip number below ``CODE_LENGTH``, and write it
+again after you shorten the code below the current chip. A larger chip
+number gives chips from beyond the code and a wrap at every take until the
+phase is back below the length (section Code length and phase of the *STAP receiver specification*).
 
 Code and weight windows
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,10 +162,13 @@ Meeting                             Outcome                                     
                                     chips and makes its wrap and dump, and the         take"
                                     written value then replaces its advance. If the
                                     write acts first, the take starts from the
-                                    written phase.
+                                    written phase, as every take at edge 16 of the
+                                    write or later does (section Phase writes of
+                                    the specification).
 ``CARRIER_PHASE`` written near a    If the take acts first, its advance is lost and    ``meetings``, "carrier phase write meets
 take                                the phase holds the written value. Otherwise the   a take"
-                                    take advances the written phase.
+                                    take advances the written phase, as every take at
+                                    edge 7 of the write or later does.
 ``CARRIER_RATE`` or ``CODE_RATE``   Each take uses the whole old rate or the whole     ``meetings``, "rate write meets a take"
 written while the link takes        new one.
 samples
@@ -188,7 +192,11 @@ the weights                         phases.                                     
                                     copies gives a pair from two epochs, so read both
                                     well within one epoch interval.
 ``epoch`` while you write           The copy holds the old phase or the written one.   ``meetings``, "epoch meets a CODE_PHASE
-``CODE_PHASE``                                                                         write"
+``CODE_PHASE``                      A copy at edge 16 of the write or later holds the  write"
+                                    written phase.
+``epoch`` while you write           The copy holds the old phase or the written one.   ``meetings``, "epoch meets a CARRIER_PHASE
+``CARRIER_PHASE``                   A copy at edge 7 of the write or later holds the   write"
+                                    written phase.
 Shadow weight read while the        The engine goes first and the read waits. A sweep  ``sweep``, "straddles the first shadow
 engine writes the shadow RAM or     of the shadow can mix old and new weights, so      write" and "straddles the copy after
 the RAMs swap                       read ``UPDATE_COUNT`` before and after it.         the swap", each rejected
@@ -208,10 +216,19 @@ update or an initialization                                                     
 update                              next one uses the new value.                       update"
 ``CTRL.enable`` cleared during an   The update ends, with its swap at the next         ``meetings``, "CTRL write meets an
 update                              accepted sample and its copy.                      update"
+A link's ``CTRL.adapt`` bit         The update runs to its end, with its swap 21       ``meetings``, "adapt bit cleared during an
+cleared during its update           samples after the snapshot and its copy, so        update"
+                                    ``UPDATE_COUNT`` rises by 2. The bit is read only
+                                    when a slot starts, so the link's later slots are
+                                    idle.
 Dump while you read the dump        The six words change together at the wrap. A       ``meetings``, "dump meets a read of the
 words                               sequence of reads that a dump overtakes mixes two  dump words"
                                     dumps, so read ``DUMP_COUNT`` before and after
                                     the six words.
+``SNAP_CYCLE`` or ``SWAP_CYCLE``    The read returns the whole old value or the whole  ``meetings``, "SNAP_CYCLE or SWAP_CYCLE
+read during an update               new one. ``SNAP_CYCLE`` loads at edge 1 of the     read meets an update"
+                                    snapshot sample and ``SWAP_CYCLE`` at edge 1 of
+                                    the first sample that uses the new weights.
 ``STATUS`` bit set by hardware in   The bit stays set.                                 ``overrun``, "STATUS.overrun cleared
 the cycle that you clear it                                                            while samples are dropped"
 ``IRQ_STATUS`` bit set by a dump    The bit stays set. A dump after the response of    ``meetings``, "dump meets an IRQ_STATUS

@@ -14,7 +14,7 @@ asynchronous 48 MHz fabric clock.
 
 This document is the plan of the block: function, number formats, schedules,
 clocks, resets, modes, floorplan, power grid and timing budgets. The ports and
-registers are given in :doc:`interface`. The reference model in
+registers are given in the *STAP receiver interface*. The reference model in
 ``model/stap_model.py`` implements every formula given here bit for bit.
 
 Block parameters
@@ -156,10 +156,9 @@ take:
    ``C = {2, 1, -1, -2, -2, -1, 1, 2}`` and ``S = {1, 2, 2, 1, -1, -2, -2, -1}``.
 2. The wiped-off sample is ``z = conj(c) * y_l`` (exact, 19 bits).
 3. With chip ``q = phi[31:19]`` and code length *N*, the prompt chip is chip
-   *q*. If ``phi[18] = 1`` the early chip is ``q + 1`` and the late chip is
-   *q*, otherwise the early chip is *q* and the late chip is ``q - 1``, both
-   modulo *N*. Chip *q* is bit ``q[4:0]`` of word ``q[12:5]`` of the link's
-   code RAM. A stored 0 is the chip value +1 and a stored 1 is -1.
+   *q*, and the early and late chips are those of the table in Code length
+   and phase below. Chip *q* is bit ``q[4:0]`` of word ``q[12:5]`` of the
+   link's code RAM. A stored 0 is the chip value +1 and a stored 1 is -1.
 4. Each accumulator adds ``chip * z``. The accumulators are 32 bits wide and
    wrap.
 5. The reference of the sample is ``d = A * chipP * c`` (I and Q each fit 16
@@ -171,12 +170,64 @@ take:
    sample's products are copied to the dump registers, the accumulators are
    cleared, ``DUMP_COUNT`` increments and the link's dump interrupt is raised.
 
-``CODE_RATE`` must be below *N* chips, and *N* must be 1 to 8,192. A code
-period of more than 16,384 samples can wrap the accumulators.
+A code period of more than 16,384 samples can wrap the accumulators.
+
+Code length and phase
+~~~~~~~~~~~~~~~~~~~~~
+
+*N* is ``CODE_LENGTH`` and must be 1 to 8,192. ``CODE_RATE`` must be below
+*N* chips. A code phase is legal when its chip number is below *N*, that is
+``phi < N * 2^19``, with any fraction in bits 18..0, so with N = 8,192 every
+value is legal. For every legal phase the chips are:
+
+===========  =====================================  ======  =====================================
+``phi[18]``  Early chip                             Prompt  Late chip
+===========  =====================================  ======  =====================================
+0            *q*                                    *q*     ``q - 1``, and ``N - 1`` for q = 0
+1            ``q + 1``, and 0 for ``q = N - 1``     *q*     *q*
+===========  =====================================  ======  =====================================
+
+These are the chip numbers modulo *N*, and with N = 1 all three are chip 0.
+A phase whose chip number is *N* or more is illegal. Its chips are not
+specified, because the RTL corrects the early and late chip numbers by *N*
+at most once, so that they and the prompt chip can fall beyond the code.
+Each take then subtracts *N* once, wrapping and dumping, until the phase is
+below *N* again. A ``CODE_LENGTH`` write below the current chip number
+leaves such a phase, so write a legal ``CODE_PHASE`` after it.
+
+Phase writes
+~~~~~~~~~~~~
 
 A firmware write to ``CARRIER_PHASE`` or ``CODE_PHASE`` replaces the phase.
-Where it meets a take in the same cycle, the written value wins and the
-take's advance of that phase is lost.
+Its request leaves the AHB slave at the ``fabric_clk`` edge after the one
+that ends the address phase. Edge 1 of the write is the first ``core_clk``
+edge after that. The request passes the three synchronizer stages at edges 1
+to 3, is registered by the bridge at edge 4 and decoded by the register file
+at edge 5. From there:
+
+* ``CARRIER_PHASE`` loads at edge 6. A take at edge 6 or earlier loses its
+  advance to the written value, and takes and epoch copies at edge 7 or
+  later use it.
+* ``CODE_PHASE`` is held in the NCO from edge 6, and reads of ``CODE_PHASE``
+  return the written value from then on. The chips of the written phase are
+  fetched in nine cycles, and the phase loads at edge 15. A take at edge 15
+  or earlier uses the old phase and chips, makes its wrap and dump, and the
+  written value then replaces its advance. Takes and epoch copies at edge 16
+  or later use the written phase.
+
+A take, a ``CODE_LENGTH`` write or a code word write at edges 7 to 14
+restarts the fetch, and the code phase then loads nine edges after the
+restart. A take or an epoch copy up to that edge acts as one at edge 15 or
+earlier.
+
+Edge 1 is exact in simulation. On silicon a ``core_clk`` edge inside the
+setup and hold window of the first synchronizer stage may miss the request,
+so every edge above can come one core cycle later. Edge 16 therefore falls
+125 to 132 ns after the ``fabric_clk`` edge that ends the address phase, and
+up to 139 ns when the first stage misses. The response of the write ends at
+edge 19 at the earliest, because the acknowledgement crosses back through
+three ``fabric_clk`` stages, so every take after the response uses the
+written phase.
 
 Epoch
 ~~~~~
@@ -203,7 +254,15 @@ continues every 48 cycles, the snapshot of link *l*'s *k*-th update is
 sample ``24 (4k + l)``, counting the first sample after the write as sample
 0. A link whose bit in
 ``CTRL.adapt`` is clear, or any link while ``CTRL.enable`` is clear, gets an
-idle slot. A slot runs these steps for link *l*:
+idle slot. The bit is read only at the slot start, so clearing it during an
+update ends neither the update nor its swap and copy.
+
+Counting the edge at which the slot starts as edge 0, the engine reads the
+link's 21 current weights from the shadow RAM at edges 1, 7, 13 and so on
+to 121, one every six cycles. These reads run beside the first steps below,
+during the wait for the snapshot sample, the snapshot and the load of x and
+d, and they end long before e = d - w^H x needs the weights. A slot runs
+these steps for link *l*:
 
 ==================================================  ======================
 Step                                                Cycles (approximately)
@@ -211,7 +270,7 @@ Step                                                Cycles (approximately)
 wait for the next accepted sample                   up to 48
 snapshot of the tap line (edges 1 to 48) and of     52
 the reference (after the take at edge 50)
-load x, d and the current weights                   30
+load x and d                                        about 15
 u = P x, 441 products, one row at a time            about 480
 alpha = x^H u                                       about 35
 reciprocal, overlapped with e = d - w^H x           about 35
@@ -376,8 +435,9 @@ RAM                                       Reads  Writes  Step
 ========================================  =====  ======  ======================================
 snapshot RAM of the slot (12 or 13)       7      7       writes at edges 2 to 7 and 51 of the
                                                          snapshot sample, reads in the load step
-shadow weight RAM (14 or 15)              21     21      reads in the load step, writes in the
-                                                         w update, one half of each word
+shadow weight RAM (14 or 15)              21     21      reads at edges 1, 7, ... 121 after the
+                                                         slot start, writes in the w update,
+                                                         one half of each word
 new shadow after the swap (15 or 14)      0      21      copy, from edge 3 of the swap sample
 covariance RAM of link *l* that holds P   672    0       441 in u = P x, 231 in the P update
 the partner of that RAM                   0      231     P update, one write a cycle

@@ -238,6 +238,59 @@ module ram_schedule_check (
     end
   end
 
+  // Check that the engine reads the link's current weights from the shadow RAM at edges
+  // 1, 7, ... 121 of every adapting slot, counting the edge at which the slot starts as 0.
+  // A read at edge t is the request at the wrapper in the cycle after it, which the
+  // probe sees at edge t + 1.
+  localparam int LOAD_FIRST = 1;
+  localparam int LOAD_SPACING = 6;
+
+  longint load_edge = 0;
+  longint slot_edge = -1;
+  int load_reads = 0;
+  longint load_slots = 0;
+  longint load_slots_whole = 0;
+
+  always @(posedge clk) begin
+    bit a_shadow_read;
+    bit b_shadow_read;
+    int position;
+    load_edge++;
+    if (reset_seen && rst_n === 1'b1) begin
+      if (init_busy)
+        slot_edge = -1;
+
+      // Close the previous slot at the next slot start
+      if (snap_arm) begin
+        if (slot_edge >= 0 && load_reads != WEIGHT_LOADS) begin
+          faults++;
+          $error("activity: %0d engine weight reads in the slot that started at edge %0d, the schedule gives %0d",
+                 load_reads, slot_edge, WEIGHT_LOADS);
+        end
+        if (slot_edge >= 0)
+          load_slots_whole++;
+        slot_edge = load_edge - 1;
+        load_reads = 0;
+        load_slots++;
+      end
+
+      // Take the shadow RAM's reads that firmware did not ask for
+      a_shadow_read = u_weight_store.active_b && u_weight_store.u_ram_a.request === 1'b1
+                      && u_weight_store.u_ram_a.write === 1'b0;
+      b_shadow_read = !u_weight_store.active_b && u_weight_store.u_ram_b.request === 1'b1
+                      && u_weight_store.u_ram_b.write === 1'b0;
+      if ((a_shadow_read || b_shadow_read) && !u_weight_store.fw_issue) begin
+        position = int'(load_edge - 1 - slot_edge);
+        if (slot_edge < 0 || load_reads >= WEIGHT_LOADS || position != LOAD_FIRST + LOAD_SPACING * load_reads) begin
+          faults++;
+          $error("activity: engine weight read %0d at edge %0d of the slot, the schedule gives edge %0d",
+                 load_reads, position, LOAD_FIRST + LOAD_SPACING * load_reads);
+        end
+        load_reads++;
+      end
+    end
+  end
+
   // Take the counts at the first sample after the copy that follows a swap, so that a
   // slot that has only started counts for nothing, and a few cycles after the last
   // initialization, whose last writes trail init_busy and which a restart can cut short
@@ -284,6 +337,12 @@ module ram_schedule_check (
     end
     $display("activity: %0d sample periods checked for chip reads, %0d skipped for firmware accesses",
              code_periods, code_periods_skipped);
+    if (load_slots_whole == 0) begin
+      faults++;
+      $error("activity: no adapting slot was followed by another, so no slot's weight reads were counted whole");
+    end
+    $display("activity: engine weight reads of %0d slots at edges %0d to %0d of the slot, %0d slots counted whole",
+             load_slots, LOAD_FIRST, LOAD_FIRST + LOAD_SPACING * (WEIGHT_LOADS - 1), load_slots_whole);
 
     compare("weight RAM reads", run[0], LANE_READS * run[6] + WEIGHT_LOADS * run[9] + run[12]);
     compare("weight RAM writes", run[1], 2 * TAPS * run[10]);

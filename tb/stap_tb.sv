@@ -1560,6 +1560,21 @@ module stap_tb;
     return longint'($ceil((time_ps / core_half_ps + 1.0) / 2.0));
   endfunction
 
+  // Find edge 1 of a transfer, the first core edge after its request toggle leaves the
+  // slave: at the end of the address phase for a read, one fabric cycle later for a
+  // write. A core edge at the toggle's own edge may see it or not, so exact is 0 then
+  // and the transfer can act one edge earlier than counted.
+  function automatic longint request_edge(transfer_t result, bit write, output bit exact);
+    real toggle_time;
+    longint number;
+    toggle_time = result.taken_time + (write ? fabric_period_ps() : 0.0);
+    number = core_edge_at(toggle_time - 0.5);
+    exact = core_edge_time(number) > toggle_time + 0.5;
+    if (!exact)
+      number++;
+    return number;
+  endfunction
+
   localparam int LONG_CODE = 100;
   localparam int SHORT_CODE = 50;
 
@@ -1606,6 +1621,74 @@ module stap_tb;
       check(kept || changed, $sformatf("link %0d CODE_PHASE 0x%08h fits neither length: take at edge %0d",
                                        link, phase, take));
     end
+  endtask
+
+  // One take of a sample at carrier phase 0 and weight 1 on tap 0 adds this to a sum for
+  // chip +1
+  localparam logic [111:0] CHIP_SAMPLE = 112'h030A;
+  localparam logic [31:0] CHIP_SUM_I = 32'd1472;
+  localparam logic [31:0] CHIP_SUM_Q = -32'sd256;
+
+  // Take one sample at a code phase and dump it alone. The code holds chip -1 at the
+  // marked chip and +1 at every chip that a wrong wrap would name, so each sum shows
+  // whether its chip was the marked one.
+  task automatic chip_trial(int link, int length, logic [31:0] rate, logic [31:0] phase, int marked,
+                            int early, int prompt, int late);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] values [6];
+    logic [31:0] expected [6];
+    int words [6];
+    int chips [3];
+    longint span;
+    longint position;
+    int takes;
+    int wrong;
+
+    // Write the words that the right and the wrong chip numbers fall in
+    words = '{0, (length > 1) ? (length - 2) / 32 : 0, (length - 1) / 32, (length < 8192) ? length / 32 : 0,
+              255, marked / 32};
+    foreach (words[index])
+      write_word(code_address(link, words[index]), (words[index] == marked / 32) ? 32'h1 << (marked % 32) : 32'h0);
+    write_word(link_address(link, CODE_LENGTH), 32'(length));
+    write_word(link_address(link, CODE_RATE), rate);
+
+    // Empty the accumulators with a take that wraps
+    span = longint'(length) << 19;
+    write_word(link_address(link, CODE_PHASE), 32'(span - longint'(rate)));
+    drive_sample(core_edge + 2, '0);
+    wait_core(SAMPLE_PERIOD + 4);
+    read_word(link_address(link, DUMP_COUNT), count_before);
+
+    // Take the sample, then zero samples up to the wrap
+    write_word(link_address(link, CODE_PHASE), phase);
+    position = longint'(phase);
+    takes = 0;
+    do begin
+      drive_sample(core_edge + ((takes == 0) ? 2 : SAMPLE_PERIOD), (takes == 0) ? CHIP_SAMPLE : '0);
+      position += longint'(rate);
+      takes++;
+    end while (position < span && takes < 4);
+    wait_core(SAMPLE_PERIOD + 4);
+    read_word(link_address(link, DUMP_COUNT), count_after);
+    for (int part = 0; part < 6; part++)
+      read_word(link_address(link, DUMP_EI + 16'(4 * part)), values[part]);
+
+    chips = '{early, prompt, late};
+    wrong = 0;
+    foreach (chips[index]) begin
+      expected[2 * index] = (chips[index] == marked) ? -CHIP_SUM_I : CHIP_SUM_I;
+      expected[2 * index + 1] = (chips[index] == marked) ? -CHIP_SUM_Q : CHIP_SUM_Q;
+    end
+    foreach (values[part])
+      if (values[part] != expected[part])
+        wrong++;
+    check(count_after == count_before + 1 && wrong == 0,
+          $sformatf("code chips at the ends of the code: N = %0d, CODE_PHASE 0x%08h, %0d dumps after %0d takes, sums %0d %0d %0d, expected chips %0d %0d %0d with chip %0d marked",
+                    length, phase, count_after - count_before, takes, $signed(values[0]), $signed(values[2]),
+                    $signed(values[4]), early, prompt, late, marked));
+    note($sformatf("N = %0d, CODE_PHASE 0x%08h: early chip %0d, prompt %0d, late %0d", length, phase, early,
+                   prompt, late));
   endtask
 
   function automatic longint round_shift(longint value, int shift);
@@ -1769,6 +1852,9 @@ module stap_tb;
     logic [15:0] unused [24];
     logic [15:0] read_only [12];
     longint epoch_at;
+    longint landing;
+    bit exact;
+    int exact_writes;
     int low_takes;
     int high_takes;
     bit found;
@@ -2018,6 +2104,7 @@ module stap_tb;
     fork
       background_stream();
     join_none
+    exact_writes = 0;
     for (int trial = 0; trial < 16; trial++) begin
       wait_core(int'($urandom_range(0, SAMPLE_PERIOD - 1)));
       phase = 32'h0100_0000 * 32'(trial) + 32'h0004_0000;
@@ -2028,25 +2115,30 @@ module stap_tb;
       wait_core(3);
       read_word(link_address(1, EPOCH_CODE_PHASE), data);
 
-      // Takes at edge 50 after the write, up to the epoch. A write up to 9 cycles before a
-      // take acts after it, so that take's advance may be lost.
+      // Count the takes from edge 16 of the write up to the epoch, which advance the
+      // written phase. A take up to edge 15 loses its advance to the write.
+      landing = request_edge(result, 1'b1, exact) + 15;
+      if (exact)
+        exact_writes++;
       low_takes = 0;
       high_takes = 0;
       for (int index = (background_count > 256 ? background_count - 256 : 0); index < background_count; index++) begin
         if (background_edge[index % 256] + 50 > epoch_at + 1)
           continue;
-        if (background_edge[index % 256] + 50 > result.end_edge + 9)
+        if (background_edge[index % 256] + 50 >= landing)
           low_takes++;
-        if (background_edge[index % 256] + 50 > result.taken_edge)
+        if (background_edge[index % 256] + 50 >= landing - (exact ? 0 : 1))
           high_takes++;
       end
       found = 1'b0;
       for (int takes = low_takes; takes <= high_takes; takes++)
         if (data == code_phase_after(phase, 32'h0008_0000, 8192, takes))
           found = 1'b1;
-      check(found, $sformatf("EPOCH_CODE_PHASE 0x%08h after writing 0x%08h, expected %0d to %0d takes", data,
-                             phase, low_takes, high_takes));
+      check(found, $sformatf("EPOCH_CODE_PHASE 0x%08h after writing 0x%08h, expected %0d to %0d takes from edge %0d",
+                             data, phase, low_takes, high_takes, landing));
     end
+    note($sformatf("CODE_PHASE writes: %0d of 16 epoch copies checked to the take, counting the takes from edge 16 of each write",
+                   exact_writes));
     background_on = 1'b0;
     wait_core(2 * SAMPLE_PERIOD);
 
@@ -2065,6 +2157,23 @@ module stap_tb;
                      link, zones[0], zones[2], zones[1]));
       check(zones[0] > 0 && zones[2] > 0, $sformatf("link %0d: no take fell where the length is known", link));
     end
+
+    // Take the chips at both ends of the code, with weight 1 on tap 0
+    note("code chips at the ends of the code");
+    write_word(W_START_ADDRESS, W_START_RESET);
+    write_word(W_START_TAP_ADDRESS, 32'h0);
+    write_word(CTRL_ADDRESS, CTRL_RESET | 32'h100);
+    wait_init_done();
+    write_word(link_address(1, CARRIER_RATE), 32'h0);
+    write_word(link_address(1, CARRIER_PHASE), 32'h0);
+    chip_trial(1, 8192, 32'hFFF8_0000, 32'h0000_0000, 8191, 0, 0, 8191);
+    chip_trial(1, 8192, 32'h0008_0000, 32'hFFFC_0000, 0, 0, 8191, 8191);
+    chip_trial(1, 37, 32'h0120_0000, 32'h0000_0000, 36, 0, 0, 36);
+    chip_trial(1, 37, 32'h0120_0000, 32'h0004_0000, 0, 1, 0, 0);
+    chip_trial(1, 37, 32'h0008_0000, 32'h0124_0000, 0, 0, 36, 36);
+    chip_trial(1, 37, 32'h0008_0000, 32'h0120_0000, 35, 36, 36, 35);
+    chip_trial(1, 1, 32'h0004_0000, 32'h0000_0000, 0, 0, 0, 0);
+    chip_trial(1, 1, 32'h0004_0000, 32'h0004_0000, 0, 0, 0, 0);
 
     // Restart with a new start weight
     note("restart");
@@ -2719,14 +2828,27 @@ module stap_tb;
   localparam logic [31:0] MEETING_OLD_RATE = 32'h0100_0000;
   localparam logic [31:0] MEETING_NEW_RATE = 32'h0001_0000;
   localparam logic [31:0] MEETING_BEAM_SUM = 32'd1472;
+
+  // Last edge of a transfer, counted from its edge 1, at which an event still acts
+  // first. A write reaches a phase register at edge 6, and a code phase waits 9 more
+  // cycles for its chips. A read takes the register's value at edge 6.
+  localparam int CARRIER_PHASE_LAST = 6;
+  localparam int CODE_PHASE_LAST = 15;
+  localparam int READ_LAST = 5;
+  localparam int READ_SLOTS = 20;
   logic [111:0] meeting_word = '0;
   bit meeting_stream_on = 1'b0;
   bit meeting_streaming = 1'b0;
   int meeting_zones [3] = '{default: 0};
+  int order_trials = 0;
+  int cycle_reads_new = 0;
+  int order_last_event = -1000;
+  int order_first_transfer = 1000;
+  longint meeting_first_edge = 0;
 
   task automatic meeting_stream();
     longint next;
-    next = core_edge + 3;
+    next = meeting_first_edge;
     while (meeting_stream_on) begin
       drive_sample(next, meeting_word);
       next = next + SAMPLE_PERIOD;
@@ -2736,6 +2858,7 @@ module stap_tb;
 
   task automatic start_meeting_stream(logic [111:0] word);
     meeting_word = word;
+    meeting_first_edge = core_edge + 3;
     meeting_stream_on = 1'b1;
     meeting_streaming = 1'b1;
     fork
@@ -2771,13 +2894,45 @@ module stap_tb;
       check(event_first || transfer_first, $sformatf("%0s: %0s fits neither order", meeting, detail));
   endfunction
 
+  // Judge a trial whose order the RTL fixes to the core cycle. The event acts first
+  // when it falls at or before edge last, counted from edge 1 of the transfer.
+  function automatic void judge_order(string meeting, longint event_edge, transfer_t result, bit write, int last,
+                                      bit event_first, bit transfer_first, string detail);
+    bit exact;
+    int number;
+
+    number = int'(event_edge - request_edge(result, write, exact)) + 1;
+    judge_meeting(meeting, transfer_zone(event_edge, result), event_first, transfer_first,
+                  $sformatf("%0s, edge %0d of the transfer", detail, number));
+    order_trials++;
+    if (!exact && number == last)
+      check(event_first || transfer_first, $sformatf("%0s: %0s, edge %0d of the transfer, fits neither order",
+                                                     meeting, detail, number));
+    else if (number <= last)
+      check(event_first, $sformatf("%0s: %0s, edge %0d of the transfer, expected the event first", meeting,
+                                   detail, number));
+    else
+      check(transfer_first, $sformatf("%0s: %0s, edge %0d of the transfer, expected the transfer first", meeting,
+                                      detail, number));
+    if (event_first && !transfer_first && number > order_last_event)
+      order_last_event = number;
+    if (transfer_first && !event_first && number < order_first_transfer)
+      order_first_transfer = number;
+  endfunction
+
   // Report how the trials fell and require both orders to have been seen
   function automatic void close_meeting(string meeting);
     note($sformatf("%0s: %0d trials before the transfer, %0d during it, %0d after it", meeting,
                    meeting_zones[0], meeting_zones[1], meeting_zones[2]));
     check(meeting_zones[0] > 0 && meeting_zones[2] > 0, $sformatf("%0s: no trial fell on each side of the transfer",
                                                                   meeting));
+    if (order_trials > 0)
+      note($sformatf("%0s: the event acted first up to edge %0d of the transfer, the transfer from edge %0d",
+                     meeting, order_last_event, order_first_transfer));
     meeting_zones = '{default: 0};
+    order_trials = 0;
+    order_last_event = -1000;
+    order_first_transfer = 1000;
   endfunction
 
   task automatic wait_update_count(int link, logic [15:0] target, int limit, string meeting);
@@ -2811,7 +2966,9 @@ module stap_tb;
     written = carrier ? 32'h4000_0000 : 32'h0;
     write_word(address, carrier ? 32'h1000_0000 : 32'h0018_0000);
     read_word(link_address(link, DUMP_COUNT), count_before);
-    take = core_edge + 70;
+
+    // Move the take against the fabric clock too, so that every edge of the write is met
+    take = core_edge + 70 + (offset + 3) % 3;
     fork
       drive_sample(take - 50, '0);
       begin
@@ -2831,10 +2988,10 @@ module stap_tb;
       event_first = (phase == written) && (count_after == count_before + 1);
       transfer_first = (phase == written + 32'h0008_0000) && (count_after == count_before);
     end
-    judge_meeting(carrier ? "carrier phase write meets a take" : "code phase write meets a take",
-                  transfer_zone(take, result), event_first, transfer_first,
-                  $sformatf("take at edge %0d, transfer %0d to %0d, phase 0x%08h, %0d dumps", take,
-                            result.taken_edge, result.end_edge, phase, count_after - count_before));
+    judge_order(carrier ? "carrier phase write meets a take" : "code phase write meets a take", take, result, 1'b1,
+                carrier ? CARRIER_PHASE_LAST : CODE_PHASE_LAST, event_first, transfer_first,
+                $sformatf("take at edge %0d, transfer %0d to %0d, phase 0x%08h, %0d dumps", take,
+                          result.taken_edge, result.end_edge, phase, count_after - count_before));
   endtask
 
   // Flip chip 0 of link 2 near a take. Its code is one chip long, so every take dumps
@@ -2916,35 +3073,40 @@ module stap_tb;
       meeting_zones[1]++;
   endtask
 
-  // Meet an epoch with a read of EPOCH_CODE_PHASE or a write of CODE_PHASE on link 3,
-  // with no takes running
-  task automatic epoch_meeting(bit write, int offset, int trial);
+  // Meet an epoch with a read of EPOCH_CODE_PHASE, or a write of CODE_PHASE or
+  // CARRIER_PHASE, on link 3 with no takes running
+  task automatic epoch_meeting(bit write, bit carrier, int offset, int trial);
     transfer_t result;
+    logic [15:0] phase_address;
+    logic [15:0] copy_address;
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] data;
     longint start;
     longint copy;
+    string name;
 
+    phase_address = link_address(3, carrier ? CARRIER_PHASE : CODE_PHASE);
+    copy_address = link_address(3, carrier ? EPOCH_CARRIER_PHASE : EPOCH_CODE_PHASE);
     new_value = 32'h0100_0000 * 32'(trial + 1) + 32'h0004_2000;
     if (write) begin
       drive_epoch(core_edge + 2);
       wait_core(3);
     end else begin
-      write_word(link_address(3, CODE_PHASE), new_value);
+      write_word(phase_address, new_value);
     end
-    read_word(link_address(3, EPOCH_CODE_PHASE), old_value);
+    read_word(copy_address, old_value);
     start = core_edge + 20;
     fork
       drive_epoch(start + offset);
       begin
         wait_core_edge(start);
-        ahb_transfer(write, link_address(3, write ? CODE_PHASE : EPOCH_CODE_PHASE), new_value, 3'd2, 1'b0, result);
+        ahb_transfer(write, write ? phase_address : copy_address, new_value, 3'd2, 1'b0, result);
       end
     join
     wait_core(4);
     if (write)
-      read_word(link_address(3, EPOCH_CODE_PHASE), data);
+      read_word(copy_address, data);
     else
       data = result.data;
     check(result.response == RESPONSE_OKAY, $sformatf("transfer at an epoch ended %0s",
@@ -2952,14 +3114,16 @@ module stap_tb;
 
     // The copy is made two edges after the epoch is sampled
     copy = start + offset + 2;
+    name = carrier ? "CARRIER_PHASE" : "CODE_PHASE";
     if (write)
-      judge_meeting("epoch meets a CODE_PHASE write", transfer_zone(copy, result), data == old_value,
-                    data == new_value, $sformatf("copy at edge %0d, transfer %0d to %0d, EPOCH_CODE_PHASE 0x%08h",
-                                                 copy, result.taken_edge, result.end_edge, data));
+      judge_order($sformatf("epoch meets a %0s write", name), copy, result, 1'b1,
+                  carrier ? CARRIER_PHASE_LAST : CODE_PHASE_LAST, data == old_value, data == new_value,
+                  $sformatf("copy at edge %0d, transfer %0d to %0d, EPOCH_%0s 0x%08h", copy, result.taken_edge,
+                            result.end_edge, name, data));
     else
-      judge_meeting("epoch meets an EPOCH_CODE_PHASE read", transfer_zone(copy, result), data == new_value,
-                    data == old_value, $sformatf("copy at edge %0d, transfer %0d to %0d, read 0x%08h",
-                                                 copy, result.taken_edge, result.end_edge, data));
+      judge_order($sformatf("epoch meets an EPOCH_%0s read", name), copy, result, 1'b0, READ_LAST,
+                  data == new_value, data == old_value, $sformatf("copy at edge %0d, transfer %0d to %0d, read 0x%08h",
+                                                                  copy, result.taken_edge, result.end_edge, data));
   endtask
 
   // Clear the dump bit of link 2 near a take that dumps
@@ -3044,9 +3208,64 @@ module stap_tb;
     write_word(CTRL_ADDRESS, 32'h0008_0010);
   endtask
 
+  function automatic longint stream_edge(int sample);
+    return meeting_first_edge + longint'(SAMPLE_PERIOD) * sample;
+  endfunction
+
+  // Read SNAP_CYCLE or SWAP_CYCLE of a link near the sample that loads it, which it does
+  // at edge 1 of that sample, and return the new value
+  task automatic cycle_read_meeting(bit swap, int link, int sample, int offset, input logic [31:0] old_value,
+                                    output logic [31:0] new_value);
+    transfer_t result;
+    logic [15:0] address;
+    longint change;
+    string name;
+
+    name = swap ? "SWAP_CYCLE" : "SNAP_CYCLE";
+    address = link_address(link, swap ? SWAP_CYCLE : SNAP_CYCLE);
+    change = stream_edge(sample) + 1;
+    wait_core_edge(change - offset);
+    ahb_transfer(1'b0, address, 32'h0, 3'd2, 1'b0, result);
+    wait_core_edge(change + 1);
+    read_word(address, new_value);
+    check(result.response == RESPONSE_OKAY, $sformatf("%0s read during an update ended %0s", name,
+                                                      response_name(result.response)));
+    check(new_value != old_value, $sformatf("SNAP_CYCLE or SWAP_CYCLE read meets an update: link %0d %0s still %0d after sample %0d",
+                                            link, name, new_value, sample));
+    if (result.data == new_value)
+      cycle_reads_new++;
+    judge_order("SNAP_CYCLE or SWAP_CYCLE read meets an update", change, result, 1'b0, READ_LAST,
+                result.data == new_value, result.data == old_value,
+                $sformatf("link %0d %0s loads at edge %0d, transfer %0d to %0d, read %0d, %0d before and %0d after",
+                          link, name, change, result.taken_edge, result.end_edge, result.data, old_value, new_value));
+  endtask
+
+  // Check a link's registers after its cleared update and its idle slot
+  task automatic check_cleared_link(int link, logic [31:0] base, logic [31:0] snap, int updates);
+    logic [31:0] count;
+    logic [31:0] snap_now;
+    logic [31:0] swap_now;
+    read_word(link_address(link, UPDATE_COUNT), count);
+    read_word(link_address(link, SNAP_CYCLE), snap_now);
+    read_word(link_address(link, SWAP_CYCLE), swap_now);
+    check(count == base + 2 * updates && snap_now == snap && swap_now - snap_now == 21 * SAMPLE_PERIOD,
+          $sformatf("adapt bit cleared during an update: link %0d UPDATE_COUNT %0d from %0d, SNAP_CYCLE %0d (expected %0d), SWAP_CYCLE %0d",
+                    link, count, base, snap_now, snap, swap_now));
+  endtask
+
   task automatic test_meetings();
     logic [31:0] data;
     logic [31:0] count;
+    logic [31:0] other;
+    logic [31:0] snaps [READ_SLOTS];
+    logic [31:0] swaps [READ_SLOTS];
+    logic [31:0] bases [LINKS];
+    logic [31:0] last_snaps [LINKS];
+    logic [31:0] last_swaps [LINKS];
+    transfer_t result;
+    longint slot_start;
+    longint landing;
+    bit exact;
     int consistent;
     int overlapped;
     bit whole;
@@ -3095,11 +3314,14 @@ module stap_tb;
     // Move an epoch across a read of its copy and across a write of the live phase
     note("epochs near a transfer");
     for (int offset = -8; offset <= 32; offset++)
-      epoch_meeting(1'b0, offset, offset + 8);
+      epoch_meeting(1'b0, 1'b0, offset, offset + 8);
     close_meeting("epoch meets an EPOCH_CODE_PHASE read");
     for (int offset = -8; offset <= 32; offset++)
-      epoch_meeting(1'b1, offset, offset + 8);
+      epoch_meeting(1'b1, 1'b0, offset, offset + 8);
     close_meeting("epoch meets a CODE_PHASE write");
+    for (int offset = -8; offset <= 32; offset++)
+      epoch_meeting(1'b1, 1'b1, offset, offset + 8);
+    close_meeting("epoch meets a CARRIER_PHASE write");
 
     // Read the dump words while dumps come every eight samples
     note("dump words read while dumps land");
@@ -3205,6 +3427,88 @@ module stap_tb;
     write_word(CTRL_ADDRESS, 32'h0000_0011);
     wait_update_count(0, 16'd4, 120, "CTRL write meets an update");
     expect_word(STATUS_ADDRESS, 32'h101, '1, "CTRL write meets an update: STATUS after the next update with m = 0");
+    stop_meeting_stream();
+
+    // Read SNAP_CYCLE and SWAP_CYCLE across the samples that load them, every link
+    // adapting. With the stream started right after the enable, the snapshot of slot j
+    // is sample 24 j and its swap sample 24 j + 21.
+    note("SNAP_CYCLE and SWAP_CYCLE reads during updates");
+    meeting_restart(CTRL_RESET);
+    for (int link = 0; link < LINKS; link++) begin
+      read_word(link_address(link, SNAP_CYCLE), last_snaps[link]);
+      read_word(link_address(link, SWAP_CYCLE), last_swaps[link]);
+    end
+    ahb_transfer(1'b1, CTRL_ADDRESS, 32'h0008_00F1, 3'd2, 1'b0, result);
+    check(result.response == RESPONSE_OKAY, "CTRL write that starts the slots failed");
+    slot_start = request_edge(result, 1'b1, exact) + 5;
+    start_meeting_stream(MEETING_FULL);
+    cycle_reads_new = 0;
+
+    // Shift each read against the fabric clock as well, so that the reads meet the
+    // change at every edge of the transfer
+    for (int slot = 0; slot < READ_SLOTS; slot++) begin
+      cycle_read_meeting(1'b0, slot % LINKS, 24 * slot, 2 * slot - 4 + slot % 3, last_snaps[slot % LINKS],
+                         snaps[slot]);
+      cycle_read_meeting(1'b1, slot % LINKS, 24 * slot + 21, 2 * slot - 3 + (slot + 2) % 3, last_swaps[slot % LINKS],
+                         swaps[slot]);
+      last_snaps[slot % LINKS] = snaps[slot];
+      last_swaps[slot % LINKS] = swaps[slot];
+      check(swaps[slot] - snaps[slot] == 21 * SAMPLE_PERIOD && (slot == 0 || snaps[slot] - snaps[slot - 1] == SLOT_CYCLES),
+            $sformatf("SNAP_CYCLE or SWAP_CYCLE read meets an update: slot %0d SNAP_CYCLE %0d and SWAP_CYCLE %0d",
+                      slot, snaps[slot], swaps[slot]));
+    end
+    note($sformatf("SNAP_CYCLE or SWAP_CYCLE read meets an update: %0d of %0d reads returned the new value",
+                   cycle_reads_new, 2 * READ_SLOTS));
+    close_meeting("SNAP_CYCLE or SWAP_CYCLE read meets an update");
+
+    // Clear the adapt bits of links 0, 1 and 2 during their updates in slots 20 to 22,
+    // and leave link 3 adapting
+    note("adapt bit cleared during an update");
+    wait_core_edge(stream_edge(24 * READ_SLOTS - 3) + 60);
+    for (int link = 0; link < LINKS; link++)
+      read_word(link_address(link, UPDATE_COUNT), bases[link]);
+
+    // Link 0 in u = P x, before its shadow write
+    wait_core_edge(stream_edge(480) + 200);
+    read_word(link_address(0, SNAP_CYCLE), data);
+    read_word(link_address(0, UPDATE_COUNT), count);
+    ahb_transfer(1'b1, CTRL_ADDRESS, 32'h0008_00E1, 3'd2, 1'b0, result);
+    read_word(link_address(0, UPDATE_COUNT), other);
+    landing = request_edge(result, 1'b1, exact) + 4;
+    check(data == snaps[16] + 4 * SLOT_CYCLES && count == bases[0] && other == bases[0],
+          $sformatf("adapt bit cleared during an update: link 0 SNAP_CYCLE %0d, UPDATE_COUNT %0d then %0d", data,
+                    count, other));
+    note($sformatf("adapt bit cleared during an update: link 0 at core edge %0d, %0d after its snapshot sample, UPDATE_COUNT %0d before and after",
+                   landing, landing - stream_edge(480), count));
+
+    // Link 1 while its shadow changes
+    wait_core_edge(stream_edge(504) + 850);
+    count = 0;
+    for (int poll = 0; poll < 20 && !count[0]; poll++)
+      read_word(link_address(1, UPDATE_COUNT), count);
+    ahb_transfer(1'b1, CTRL_ADDRESS, 32'h0008_00C1, 3'd2, 1'b0, result);
+    read_word(link_address(1, UPDATE_COUNT), other);
+    landing = request_edge(result, 1'b1, exact) + 4;
+    check(count == bases[1] + 1 && other == bases[1] + 1,
+          $sformatf("adapt bit cleared during an update: link 1 UPDATE_COUNT %0d then %0d, expected odd", count, other));
+    note($sformatf("adapt bit cleared during an update: link 1 at core edge %0d, %0d after its snapshot sample, UPDATE_COUNT %0d before and after",
+                   landing, landing - stream_edge(504), count));
+
+    // Link 2 after its slot starts, while it waits for the snapshot sample
+    wait_core_edge(slot_start + 22 * SLOT_CYCLES - 3);
+    ahb_transfer(1'b1, CTRL_ADDRESS, 32'h0008_0081, 3'd2, 1'b0, result);
+    landing = request_edge(result, 1'b1, exact) + 4;
+    check(landing > slot_start + 22 * SLOT_CYCLES && landing < stream_edge(528),
+          $sformatf("adapt bit cleared during an update: link 2 at core edge %0d, its slot starts at %0d and its snapshot sample at %0d",
+                    landing, slot_start + 22 * SLOT_CYCLES, stream_edge(528)));
+    note($sformatf("adapt bit cleared during an update: link 2 at core edge %0d, %0d after its slot starts and %0d before its snapshot sample",
+                   landing, landing - slot_start - 22 * SLOT_CYCLES, stream_edge(528) - landing));
+
+    // See every cleared update end, the next slots of links 0 to 2 idle and link 3 adapt twice
+    wait_core_edge(stream_edge(24 * 27 + 21) + 60);
+    for (int link = 0; link < LINKS - 1; link++)
+      check_cleared_link(link, bases[link], snaps[16 + link] + 4 * SLOT_CYCLES, 1);
+    check_cleared_link(3, bases[3], snaps[19] + 8 * SLOT_CYCLES, 2);
     stop_meeting_stream();
 
     // Write AMPLITUDE on either side of the reference take of an update

@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``stap`` is a hard block of 2,376 x 1,584 um with an L-shaped footprint.
-The square of 396 um at its northeast corner is kept out for the chip's
+``stap`` is a hard block of 2,385 x 1,590 um with an L-shaped footprint.
+The square of 397.5 um at its northeast corner is kept out for the chip's
 sample-clock PLL, and the block holds no shape there. The block draws on
 Metal1 to TopMetal1 and leaves TopVia2 and TopMetal2 to the chip, whose
 TopMetal2 straps feed it at five supply pins a rail. It has two
@@ -15,12 +15,12 @@ Outline
 
 The origin of the GDS, the LEF and the DEF is the die's southwest corner.
 
-========  ================================  =============
-Item      Corners (um)                      Size (um)
-========  ================================  =============
-Die       (0, 0) to (2,376, 1,584)          2,376 x 1,584
-Keep-out  (1,980, 1,188) to (2,376, 1,584)  396 x 396
-========  ================================  =============
+========  ======================================  =============
+Item      Corners (um)                            Size (um)
+========  ======================================  =============
+Die       (0, 0) to (2,385, 1,590)                2,385 x 1,590
+Keep-out  (1,987.5, 1,192.5) to (2,385, 1,590)    397.5 x 397.5
+========  ======================================  =============
 
 Hand-off views
 --------------
@@ -91,7 +91,7 @@ Ports                                              Edge   Layer      Position
 ``mbist_mode``, ``mbist_done``, ``mbist_fail``
 ``epoch``                                          south  Metal2     below the correlators
 ``scan_in``, ``scan_out``                          south  Metal2     below each chain's ends
-``fabric_clk``, ``fabric_rst_n``, ``h*``, ``irq``  south  Metal2     below the keep-out, x 1,980 to 2,366
+``fabric_clk``, ``fabric_rst_n``, ``h*``, ``irq``  south  Metal2     below the keep-out, x 1,988 to 2,375
 ``VDD``, ``VSS``                                   top    TopMetal1  see Power below
 =================================================  =====  =========  ======================================
 
@@ -99,10 +99,10 @@ Power
 -----
 
 The block's grid has a Metal1 rail on every row and vertical TopMetal1
-straps 6 um wide. A ``VDD`` strap stands every 95.04 um from x = 47.52 um,
-and a ``VSS`` strap 47.52 um east of each. The RAMs have Metal5 straps of
+straps 6 um wide. A ``VDD`` strap stands every 95.4 um from x = 47.7 um,
+and a ``VSS`` strap 47.7 um east of each. The RAMs have Metal5 straps of
 their own that join TopMetal1. Below the keep-out the straps stop south of
-it, at y = 1,180 um at most.
+it, at y = 1,184 um at most.
 
 The chip feeds each rail at five taps. At each tap the block has a
 6 x 6 um pin on TopMetal1, and you drop TopVia2 onto it from a TopMetal2
@@ -111,11 +111,11 @@ strap of the chip.
 =====  ====================  ====================
 Tap    ``VDD`` pin (um)      ``VSS`` pin (um)
 =====  ====================  ====================
-1      (237.60, 396.00)      (285.12, 396.00)
-2      (1,188.00, 396.00)    (1,235.52, 396.00)
-3      (2,138.40, 396.00)    (2,185.92, 396.00)
-4      (712.80, 1,188.00)    (760.32, 1,188.00)
-5      (1,663.20, 1,188.00)  (1,710.72, 1,188.00)
+1      (238.50, 397.50)      (286.20, 397.50)
+2      (1,192.50, 397.50)    (1,240.20, 397.50)
+3      (2,146.50, 397.50)    (2,194.20, 397.50)
+4      (715.50, 1,192.50)    (763.20, 1,192.50)
+5      (1,669.50, 1,192.50)  (1,717.20, 1,192.50)
 =====  ====================  ====================
 
 Connect the chip's straps to these pins only, because the block's IR
@@ -180,8 +180,8 @@ estimates and take exact ones from ``stap.v`` with the SPEF.
 ==============  ================  ================  ================
 Clock           slow (ns)         typical (ns)      fast (ns)
 ==============  ================  ================  ================
-``core_clk``    1.558             1.020             0.711
-``fabric_clk``  0.415             0.265             0.185
+``core_clk``    1.603             1.042             0.729
+``fabric_clk``  0.347             0.224             0.157
 ==============  ================  ================  ================
 
 Port budgets

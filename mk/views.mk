@@ -18,7 +18,7 @@ check-liberty: $(VIEWS_DIR)/stamp scripts/check_liberty.py
 	python3 scripts/check_liberty.py $(LIBERTY_MODELS) --def $(FINAL_DEF)
 
 spares-ir: $(FINAL_DEF) scripts/spares_ir.py
-	python3 scripts/spares_ir.py --def $(FINAL_DEF) --signoff $(SIGNOFF_OUT) --run $(SPARES_IR_RUN) --out $(SPARES_IR)
+	python3 scripts/spares_ir.py --def $(FINAL_DEF) --signoff $(SIGNOFF_OUT) --run "$(SPARES_IR_RUN)" --out $(SPARES_IR)
 
 own-checks: check-lef check-liberty
 

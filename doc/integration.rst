@@ -30,8 +30,8 @@ reads the final database, which ``make finish`` builds, and runs the layout
 tool once for the netlists, the abstract and the constraints, and once for
 each corner. The GDS comes from ``make gds``, which merges the kit's
 cell and RAM layouts into the final DEF and adds density fill, and the
-hand-off folder holds it beside the other views. The views of release 1.0
-were built by ``make views`` from a clean checkout of commit 0274687. The
+hand-off folder holds it beside the other views. The views of release 1.1
+were built by ``make views`` from a clean checkout of commit a1d519e. The
 commits after it up to the release change no input of the views.
 
 =======================  ============================================  ==========================================================
@@ -125,18 +125,18 @@ the chip's grid down to the taps adds to it. TopMetal2's global density
 rule (TM2.c, 25%) is left to the chip, whose straps must meet it over the
 block's area too.
 
-The figures below come from the sign-off of release 1.0 (a clean-checkout
-``make signoff`` at commit 0274687). Power is an estimate, because sign-off
+The figures below come from the sign-off of release 1.1 (a clean-checkout
+``make signoff`` at commit a1d519e). Power is an estimate, because sign-off
 computes it at the typical corner only, from the activity of the bench's
 workload. ``doc/spares_ir.rst`` gives the places of the worst drops.
 
 =======================================  ==================================
 Figure                                   Value
 =======================================  ==================================
-Power at the workload (estimate)         86.9 mW, about 72 mA at 1.2 V
-Power in memory BIST (estimate)          81.8 mW
-Static drop at the workload              0.56% on ``VDD``, 0.48% on ``VSS``
-Static drop at 1.25 times the workload   0.69% on ``VDD``, 0.59% on ``VSS``
+Power at the workload (estimate)         87.4 mW, about 73 mA at 1.2 V
+Power in memory BIST (estimate)          82.2 mW
+Static drop at the workload              0.56% on ``VDD``, 0.72% on ``VSS``
+Static drop at 1.25 times the workload   0.70% on ``VDD``, 0.90% on ``VSS``
 =======================================  ==================================
 
 Keep-out
@@ -271,7 +271,7 @@ Scan test
 
 The block has full scan on ``sg13g2_sdfrbpq_1`` flip-flops in eight chains,
 ``scan_in[i]`` to ``scan_out[i]``. The lengths below come from the scan
-stitch at commit 88c6203, and the release run gave the same.
+stitch of the release-1.1 run.
 
 ==========  ==============  =======
 Chains      Clock           Flops

@@ -30,6 +30,9 @@ Run                        Stage         WNS     TNS     Hold    Overflow  DRC  
 `closure_layout`_          eco           0.117   0.000   0.055   100       0    2,517,821
 `closure_layout`_          final         0.163   0.000   0.059   95        0    2,516,477
 `release_1_0`_             sign-off      0.134   0.000   0.050   95        0    2,516,477
+`outline_1_1`_             place_detail  0.382   0.000   --      --        --   2,343,684
+`outline_1_1`_             final         0.188   0.000   0.047   152       0    2,508,740
+`release_1_1`_             sign-off      0.170   0.000   0.045   152       0    2,508,740
 =========================  ============  ======  ======  ======  ========  ===  ===========
 
 The hold figure of ``place_first`` is at the slow corner with ideal clocks,
@@ -50,9 +53,11 @@ before the clock tree.
 .. _signoff_fill: signoff_fill.rst
 .. _closure_layout: closure_layout.rst
 .. _release_1_0: release_1_0.rst
+.. _outline_1_1: outline_1_1.rst
+.. _release_1_1: release_1_1.rst
 
-The last whole sign-off run, that of release 1.0, is recorded in
-`release_1_0 <release_1_0.rst>`_, and earlier ones in `signoff_fill <signoff_fill.rst>`_, `signoff_release <signoff_release.rst>`_ and `signoff_freeze <signoff_freeze.rst>`_. The mutant check's first
+The last whole sign-off run, that of release 1.1, is recorded in
+`release_1_1 <release_1_1.rst>`_, and earlier ones in `release_1_0 <release_1_0.rst>`_, `signoff_fill <signoff_fill.rst>`_, `signoff_release <signoff_release.rst>`_ and `signoff_freeze <signoff_freeze.rst>`_. The mutant check's first
 run and the bench's answer to its survivors are in `mutants_index <mutants_index.rst>`_.
 The density fill of the final GDS is recorded in `gds_fill <gds_fill.rst>`_, and the first
 keep-out check of the final GDS in `keepout_check <keepout_check.rst>`_. The memory bypass

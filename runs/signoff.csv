@@ -9,16 +9,16 @@ stap,bench_latency_spread_cycles,0
 stap,bench_sample_period_cycles,48
 stap,bench_stream_end_ns,392367
 stap,bench_stream_start_ns,264709
-stap,cell_area_um2,1.46438e+06
-stap,core_area_um2,3.73914e+06
-stap,die_area_um2,3.76358e+06
+stap,cell_area_um2,1.45665e+06
+stap,core_area_um2,3.77076e+06
+stap,die_area_um2,3.79215e+06
 stap,excepted_endpoints,34086
 stap,exceptions,16
-stap,hold_slack_ns,0.05001
+stap,hold_slack_ns,0.044718
 stap,max_delays_ns,67.777
 stap,period_ns,6.944
-stap,power_mw,86.9244
-stap,setup_slack_ns,0.133952
+stap,power_mw,87.3974
+stap,setup_slack_ns,0.169791
 stap,synth_cells,60446
 stap,timed_endpoints,101947
-stap,wire_length_um,5.14411e+06
+stap,wire_length_um,5.13602e+06

@@ -352,3 +352,4 @@ include mk/netlist.mk
 include mk/scan.mk
 include mk/views.mk
 include mk/activity.mk
+include mk/eco.mk

@@ -25,7 +25,7 @@ export THREADS
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
-.PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail \
+.PHONY: signoff-base synth floorplan pdn scan_swap place_global scan_stitch place_detail \
   spares cts decap route_global route_detail eco finish gds views signoff ci check-layers \
   own-checks own-checks-bad check-layout check-spares check-decap check-clocks check-ir power-mbist \
   flow-ci design-checks timing check-floorplan check-floorplan-bad equivalence picture FORCE
@@ -319,6 +319,7 @@ endef
 
 own-checks-bad: check-floorplan-bad check-reset-x-bad check-mbist-bad check-scan-bad check-activity-bad
 	$(call must_fail,check-spares,python3 scripts/check_spares.py tests/cases/spares_bad.def)
+	$(call must_fail_as_listed,check-spares-used,python3 scripts/check_spares.py tests/cases/spares_used_bad.def,tests/cases/spares_used_bad.reasons)
 	$(call must_fail,check-decap,python3 scripts/check_decap.py tests/cases/decap_bad.def)
 	$(call must_fail,check-clocks,python3 scripts/check_clocks.py tests/cases/clocks_bad.txt)
 	$(call must_fail,check-ir,python3 scripts/check_ir.py tests/cases/ir_bad.json)
@@ -329,21 +330,29 @@ own-checks-bad: check-floorplan-bad check-reset-x-bad check-mbist-bad check-scan
 	@python3 scripts/write_gds_case.py keepout $(BUILD)/layers_keepout.gds
 	$(call must_fail_as_listed,check-layers-keepout,python3 scripts/check_layers.py $(BUILD)/layers_keepout.gds,tests/cases/layers_keepout.reasons)
 
-# Sign-off of the filled layout, then the checks of our own. Every part runs,
-# and any failure fails the target. SIGNOFF_FLAGS=--record writes the run's
-# figures to runs/signoff.csv.
-signoff: gds views
+# Sign-off of release 1.1's filled layout, then the checks of our own. Every
+# part runs, and any failure fails the target. SIGNOFF_FLAGS=--record writes
+# the run's figures to runs/signoff.csv.
+signoff-base: gds views
 	@status=0; \
 	signoff run signoff/stap.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory power-mbist || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
+# Release 1.2: release 1.1 first, then its overrun-interrupt ECO (mk/eco.mk)
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
 # Continuous integration: the locked limits, the design and its testbench,
-# the flow through the stitched placement, and the early sign-off of the
-# legalized placement
+# the same for the patched copy of release 1.2, the flow through the stitched
+# placement, and the early sign-off of the legalized placement
 ci:
 	signoff run signoff/stap.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci
+	$(MAKE) --no-print-directory eco-ci
 	$(MAKE) --no-print-directory check-activity flow-ci own-checks-bad
 	signoff run signoff/stap.toml --early $(BUILD)/place_detail.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 

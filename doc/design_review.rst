@@ -235,3 +235,98 @@ the specification's table, and the wrappers were synthesized alone.
        ``scan_capture_unknown.txt``, and the run on the netlists of the
        earlier release, which have no bypass (run record *Memory bypass
        and closure*)
+
+Overrun interrupt ECO
+---------------------
+
+Release 1.2 adds the overrun interrupt (bit 8 of ``IRQ_STATUS`` and
+``IRQ_ENABLE``) as a metal-only ECO through the spare cells of release 1.1's
+routed layout. The change was reviewed before the ECO plan was made, and
+each finding below is fixed in the plan. The RTL and bench changes are
+patches that ``make eco-src`` applies to a copy of the frozen sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - Remapping the fan-in cones of the changed registers takes about 85
+       multiplexer inputs for read data bit 8 alone, while the whole die
+       holds 117 spare ``mux2_1``. The cone would also need ten hops
+       between spare groups of about 300 um each, which do not fit in the
+       period.
+     - serious
+     - Only the difference is patched, and release 1.1's logic is kept.
+       One new term is ORed into the D inputs of ``irq_level`` and of read
+       data bit 8. The two new flops are built from nets that release 1.1
+       already has: the write enable of ``irq_enable``, the clear of
+       ``irq_status`` and the select of the two read addresses. The plan
+       is about 13 gates and 2 flops, and every spare cell used is listed.
+     - ``make eco-layout`` (``eco/patch.tcl``); the equivalence check of
+       the ECO netlist against the patched RTL, gate simulation of the ECO
+       netlist and the slack check, all in the ECO's sign-off
+   * - ECO-2
+     - ECO flops outside the chains and reset only by the core reset are
+       unknown in the scan run, and ``irq_level`` then captures an unknown
+       bit in about one pattern of ten.
+     - serious
+     - Both new flops are held in reset while ``test_mode`` is 1
+       (specification, Test). The scan check on the ECO netlist still
+       fails on any unknown captured bit. The coverage lost is the faults
+       in the two flops, the gates that set them and the new terms into
+       ``irq_level`` and read data bit 8, which scan cannot observe while
+       the flops are held in reset. The run record of the
+       overrun-interrupt ECO gives their count.
+     - ``make eco-check-scan`` on every chain of the ECO netlist; ``make
+       eco-check-reset-x``
+   * - ECO-3
+     - Using a group beside the keep-out, for example ``spare_59``, leaves
+       a cell about 225 um from the next group, over the 150 um rule. The
+       spare check and the spare table would still count the used cells
+       as spares and report nothing.
+     - serious
+     - A spare cell counts as unused only while its inputs are on its
+       group's tie nets and its output drives nothing. The 150 um rule is
+       checked again counting a group only while it keeps an unused flop
+       and an unused two-input gate, and the distance to each kind of
+       unused spare cell is reported. The spare table is generated again
+       from the ECO layout with the used cells marked.
+     - ``make check-spares``; ``make own-checks-bad`` fails it on
+       ``spares_used_bad.def``, a layout with a used group
+   * - ECO-4
+     - The frozen flow's antenna repair inserts diodes, and its routed
+       repair removes and places filler cells again. Both break the frozen
+       placement and the base layers.
+     - serious
+     - Antennas on ECO nets are repaired in metal only, by a layer jumper
+       or a spare buffer. No diode is inserted, and filler cells are
+       neither removed nor placed.
+     - ``make eco-layout``; the antenna check and the goals of no cell
+       added, removed, moved or resized in the ECO's sign-off
+   * - ECO-5
+     - The detailed router run on a routed database moves neighbouring
+       nets and clock trunks, so the rerouted nets and the changed layers
+       grow unseen.
+     - serious
+     - The wiring of every untouched net is held, and only the nets whose
+       pins changed are routed. The GDS is compared with release 1.1 layer
+       by layer, and the layers that differ are the masks to remake.
+     - ``make eco-layout`` (``eco/route.tcl``); the ECO's sign-off, whose
+       frozen figures keep the clock tree and the unchanged metal layers
+       and whose goal is rerouted nets equal to the changed nets; ``make
+       eco-compare-gds``
+   * - ECO-6
+     - The first revision probe overwrote enables 7 to 0 of
+       ``IRQ_ENABLE`` and could raise ``irq`` at once.
+     - minor
+     - Firmware clears ``IRQ_STATUS`` bit 8, writes its current enables
+       with bit 8 set, reads bit 8 back and restores the enables
+       (interface, Telling the releases apart). A sample dropped during
+       the probe can still raise ``irq`` until the enables are restored,
+       and the interface says so.
+     - ``+test=overrun_irq`` (the revision probe on the patched RTL)

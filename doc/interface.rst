@@ -3,6 +3,8 @@ STAP receiver interface
 
 This is what you see at the ports and registers of ``stap``. The function
 behind them and the number formats are in the *STAP receiver specification*.
+It covers releases 1.1 and 1.2, which differ only in the overrun interrupt
+that release 1.2 adds (bit 8 of ``IRQ_STATUS`` and ``IRQ_ENABLE``).
 
 Ports
 -----
@@ -86,11 +88,19 @@ Offset  Name                Type  Reset        Fields
 0x010   ``P_INIT``          RW    0x00400000   23..0 diagonal of P at initialization
 0x014   ``W_START``         RW    0x00004000   15..0 I, 31..16 Q of the start weight
 0x018   ``W_START_TAP``     RW    0            4..0 tap that gets ``W_START``
-0x01C   ``IRQ_STATUS``      RW1C  0            3..0 dump ready (link l), 7..4 update done (link l)
+0x01C   ``IRQ_STATUS``      RW1C  0            3..0 dump ready (link l), 7..4 update done (link l), 8 overrun (release 1.2)
 0x020   ``IRQ_ENABLE``      RW    0            as ``IRQ_STATUS``
 0x024   ``CYCLE``           RO    0            free-running core cycle counter
 0x028   ``MBIST_STATUS``    RO    0            0 done, 1 fail, 31..16 fail for RAM 0 to 15
 ======  ==================  ====  ===========  ==============================================
+
+Bit 8 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` is added in release 1.2.
+Release 1.1 reads it as 0 and ignores writes to it. ``IRQ_STATUS`` bit 8 is
+set in the cycle of every dropped sample, by the event that sets
+``STATUS.overrun`` and counts ``OVERRUN_COUNT``, and it is still set once the
+count has saturated. Writing 1 clears it. ``STATUS.overrun`` and
+``OVERRUN_COUNT`` work as in release 1.1, and a clear of one overrun bit
+leaves the other unchanged. The core reset clears both new bits.
 
 Link registers
 ~~~~~~~~~~~~~~
@@ -136,10 +146,27 @@ shadow RAM is at ``0x2000 + 8w`` (bits 31..0) and ``0x2000 + 8w + 4`` (bits
 Interrupt
 ---------
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. The level
-is formed in the core domain, passes a two-stage synchronizer and a register
-on ``fabric_clk``, and so follows a change by two to three ``fabric_clk``
-cycles.
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, in
+release 1.2 bit 8 included. The level is formed in the core domain, passes a
+two-stage synchronizer and a register on ``fabric_clk``, and so follows a
+change by two to three ``fabric_clk`` cycles.
+
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` is the same in both releases. To find out whether the block has the
+overrun interrupt, probe bit 8 of ``IRQ_ENABLE``:
+
+1. Write 0x100 to ``IRQ_STATUS``, which clears bit 8 alone.
+2. Write your current enables to ``IRQ_ENABLE`` with bit 8 set.
+3. Read ``IRQ_ENABLE``. Bit 8 reads 1 on release 1.2 and 0 on release 1.1.
+4. Write your enables back to ``IRQ_ENABLE``.
+
+The probe changes none of bits 7..0, and bit 8 of ``IRQ_STATUS`` is clear
+when its enable is set, so the probe raises no interrupt of its own. A sample dropped between steps 1 and 4 sets bit 8 again and raises
+``irq`` until step 4. Run the probe before the sample stream starts, or
+with ``irq`` masked in your interrupt controller, and clear ``IRQ_STATUS``
+bit 8 before you enable it for use.
 
 Where requests meet
 -------------------
@@ -234,6 +261,9 @@ the cycle that you clear it                                                     
 ``IRQ_STATUS`` bit set by a dump    The bit stays set. A dump after the response of    ``meetings``, "dump meets an IRQ_STATUS
 or update in the cycle that you     your clear always sets it again.                   clear"
 clear it
+``IRQ_STATUS`` bit 8 set by a       The bit stays set, as ``STATUS.overrun`` does.     ``overrun_irq``, the clear of bit 8 in the
+dropped sample in the cycle that                                                       cycle of a dropped sample
+you clear it (release 1.2)
 A sample during a core reset        Ignored. The first sample after the reset is       ``overrun``, "samples during a core
                                     accepted.                                          reset"
 A sample during the start-up        Accepted into the tap line, and its beam outputs   ``meetings``, "sample meets the

@@ -17,6 +17,11 @@ clocks, resets, modes, floorplan, power grid and timing budgets. The ports and
 registers are given in the *STAP receiver interface*. The reference model in
 ``model/stap_model.py`` implements every formula given here bit for bit.
 
+The text covers releases 1.1 and 1.2. Release 1.2 adds an overrun interrupt,
+bit 8 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, as a metal-only change of release
+1.1's layout, and the places where it differs are marked. Everything else is
+the same in both releases.
+
 Block parameters
 ----------------
 
@@ -100,7 +105,9 @@ A sample is accepted when ``sample_valid`` is high and at least one sample
 period (48 cycles) has passed since the last accepted sample, counting edge to
 edge. A sample that comes earlier is dropped: it does not enter the tap line,
 ``OVERRUN_COUNT`` increments (saturating at 65,535) and the sticky ``overrun``
-bit of ``STATUS`` is set. The first sample after a core reset is always
+bit of ``STATUS`` is set. In release 1.2 the same event also sets bit 8 of
+``IRQ_STATUS``, the overrun interrupt (section Interrupt of the *STAP
+receiver interface*). The first sample after a core reset is always
 accepted.
 
 Beamformer
@@ -568,6 +575,14 @@ chain ends on the first stage of a synchronizer. Clock gates are
 ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with ``SCE`` on
 ``scan_en``. In ``test_mode`` the reset synchronizers are bypassed and the
 RAMs are disabled.
+
+In release 1.2 the two flip-flops of the overrun interrupt (bit 8 of
+``IRQ_STATUS`` and of ``IRQ_ENABLE``) are held in reset while ``test_mode``
+is 1, so that they hold no unknown state in scan. These flip-flops, the gates
+that set them and their terms into ``irq_level`` and read data bit 8 are
+therefore not observed in scan. The faults in this logic are the test
+coverage that release 1.2 loses, and the run record of the overrun-interrupt
+ECO gives their count.
 
 Memory bypass
 ~~~~~~~~~~~~~

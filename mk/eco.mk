@@ -32,3 +32,118 @@ $(ECO_BUILD)/synth/stap.v: $(ECO_BUILD)/stamps/synth
 	@SYNTH_DIR=$(ECO_BUILD)/synth SYNTH_SDC=constraints/stap_func.sdc RTL_FILES="$(ECO_RTL_FILES)" \
 	  $(SYNTHESIS) > $(ECO_BUILD)/logs/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/synth.log; exit 1; }
 eco-synth: $(ECO_BUILD)/synth/stap.v
+
+# The ECO runs on release 1.1's final database. Each step redoes only when
+# the content of its inputs changes.
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_LAYOUT_ENV := ECO_DIR=$(ECO_BUILD) ECO_START=$(BUILD)/final/stap.odb BUILD_DIR=$(BUILD)
+
+.PHONY: eco-layout eco-gds eco-compare-gds
+
+define eco_stamp
+	@mkdir -p $(dir $@) $(ECO_LOGS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Take the spare cells and reconnect them
+$(ECO_BUILD)/stamps/patch: $(BUILD)/final/stap.def eco/patch.tcl flow/settings.tcl FORCE
+	$(eco_stamp)
+$(ECO_BUILD)/patched.def: $(ECO_BUILD)/stamps/patch
+	@echo "eco: patch"
+	@$(ECO_LAYOUT_ENV) $(LAYOUT) eco/patch.tcl > $(ECO_LOGS)/patch.log 2>&1 || { tail -20 $(ECO_LOGS)/patch.log; exit 1; }
+	@grep '^ECO: [a-z_]* *spare_\|^ECO: .*changed nets\|^ECO: .*skipped' $(ECO_LOGS)/patch.log
+
+# Route the changed nets with every other net held
+$(ECO_BUILD)/stamps/route: $(ECO_BUILD)/patched.def eco/route.tcl flow/settings.tcl FORCE
+	$(eco_stamp)
+$(ECO_BUILD)/routed_scratch.def: $(ECO_BUILD)/stamps/route
+	@echo "eco: route"
+	@$(ECO_LAYOUT_ENV) $(LAYOUT_ROUTE) eco/route.tcl > $(ECO_LOGS)/route.log 2>&1 || { tail -20 $(ECO_LOGS)/route.log; exit 1; }
+	@grep '^ECO route\|Number of violations' $(ECO_LOGS)/route.log | tail -4
+
+# Splice the routed nets into the patched layout, then write the database and
+# netlist and time the result
+$(ECO_BUILD)/stamps/finish: $(ECO_BUILD)/routed_scratch.def scripts/splice_def.py eco/finish.tcl flow/timing.tcl FORCE
+	$(eco_stamp)
+$(ECO_FINAL)/stap.def: $(ECO_BUILD)/stamps/finish
+	@echo "eco: finish"
+	@mkdir -p $(ECO_FINAL)
+	@python3 scripts/splice_def.py $(ECO_BUILD)/patched.def $(ECO_BUILD)/routed_scratch.def \
+	  $(ECO_BUILD)/changed_nets.txt $@ > $(ECO_LOGS)/splice.log 2>&1 || { cat $(ECO_LOGS)/splice.log; rm -f $@; exit 1; }
+	@$(ECO_LAYOUT_ENV) $(LAYOUT) eco/finish.tcl > $(ECO_LOGS)/finish.log 2>&1 || { tail -20 $(ECO_LOGS)/finish.log; rm -f $@; exit 1; }
+	@grep '^ECO finish\|^SLACK' $(ECO_LOGS)/finish.log
+
+eco-layout: $(ECO_FINAL)/stap.def
+
+# Merge the GDS and fill it as release 1.1 was
+$(ECO_BUILD)/stamps/gds: $(ECO_FINAL)/stap.def flow/gds.py FORCE
+	$(eco_stamp)
+$(ECO_FINAL)/stap.gds: $(ECO_BUILD)/stamps/gds
+	@echo "eco: gds"
+	@FINAL_DEF=$(ECO_FINAL)/stap.def FINAL_GDS=$@ \
+	  klayout -b -r flow/gds.py > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	@grep '^Fill\|^Wrote' $(ECO_LOGS)/gds.log
+
+eco-gds: $(ECO_FINAL)/stap.gds
+
+# Compare the GDS with release 1.1's, layer by layer: the layers that differ
+# are the masks to remake
+eco-compare-gds: $(ECO_FINAL)/stap.gds $(BUILD)/final/stap.gds scripts/compare_gds.py
+	python3 scripts/compare_gds.py $(BUILD)/final/stap.gds $(ECO_FINAL)/stap.gds --report $(ECO_BUILD)/reports/layers.txt
+
+# Checks of the ECO layout, run by the same rules as release 1.1's with the
+# build folder set to the ECO's. The finished layout is taken as it stands,
+# so that no rule of release 1.1's flow builds into the ECO's folder.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_BUILD)/signoff \
+  -o $(ECO_FINAL)/stap.def -o $(ECO_FINAL)/stap.gds
+ECO_OWN_CHECKS := check-layout check-spares check-decap check-clocks check-layers check-reset-x check-mbist \
+  check-lef check-liberty check-ir
+
+.PHONY: eco-views eco-check-scan eco-check-views eco-own-checks eco-power-mbist eco-signoff eco-ci
+
+eco-views: $(ECO_FINAL)/stap.gds
+	@$(ECO_MAKE) views
+
+# The ECO keeps the block's outline, pins and timing at its ports, so its LEF
+# abstract must equal release 1.1's. The timing models are compared too.
+eco-check-views: eco-views views
+	@echo "eco: views against release 1.1"
+	@cmp $(BUILD)/views/stap.lef $(ECO_BUILD)/views/stap.lef \
+	  && echo "eco: the LEF abstract equals release 1.1's"
+	@for corner in slow typical fast; do \
+	  if cmp -s $(BUILD)/views/stap_$$corner.lib $(ECO_BUILD)/views/stap_$$corner.lib; then \
+	    echo "eco: the $$corner timing model equals release 1.1's"; \
+	  else \
+	    echo "eco: the $$corner timing model differs from release 1.1's in $$(diff $(BUILD)/views/stap_$$corner.lib \
+	      $(ECO_BUILD)/views/stap_$$corner.lib | grep -c '^>') lines"; \
+	  fi; \
+	done
+
+# The ECO's flops are held in reset in test mode and join no chain, so the
+# chains are release 1.1's. Shift through each of them in the ECO netlist and
+# compare the capture with release 1.1's placed netlist.
+eco-check-scan: $(ECO_FINAL)/stap.def $(SCAN_CHAINS) $(PLACED_NETLIST)
+	@$(SCAN_CHECK) --out $(ECO_BUILD)/scan_sim --netlist final=$(ECO_FINAL)/stap.v --netlist place_detail=$(PLACED_NETLIST)
+
+eco-power-mbist: $(ECO_FINAL)/stap.gds
+	signoff run signoff/stap_eco.toml -D power_mode=mbist -D power_run=test=mbist \
+	  -D power_from=bist_start_ns -D power_to=bist_end_ns --only power,ir \
+	  -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff/mbist_power
+
+eco-own-checks: eco-compare-gds eco-check-scan eco-check-views
+	@$(ECO_MAKE) -k $(ECO_OWN_CHECKS) check-activity RTL_FILES="$(ECO_RTL_FILES)"
+
+# Sign-off of the ECO layout, then the own checks on it
+eco-signoff: eco-src eco-synth eco-gds eco-views
+	@status=0; \
+	signoff run signoff/stap_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory eco-power-mbist || status=1; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	exit $$status
+
+# Continuous integration of the patched copy: the lock, the design and the
+# bench
+eco-ci: eco-src
+	signoff run signoff/stap_eco.toml --only lock,design,bench -j $(THREADS) --out $(ECO_BUILD)/signoff/ci

@@ -13,7 +13,8 @@ from check_decap import LEAST_SHARE, decap_share
 from check_floorplan import read_def
 from check_ir import LIMIT_PCT, PEAK_SCALE, read_figures
 from check_lef import planned_taps
-from check_spares import REACH_UM, cell_sizes, group_centres, nearest_distances, spare_groups
+from check_spares import (KINDS, REACH_UM, TIE_MASTERS, LayoutError, cell_lef, cell_sizes, judge_spares,
+                          kind_reach, logic_cells, nearest_distances, pin_directions, read_spare_nets)
 
 RAILS = ("VDD", "VSS")
 DROP_TEXT = re.compile(r"^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([\d.]+), ([\d.]+)\)$")
@@ -46,6 +47,56 @@ def supply_pins(path):
             taps[name.group(1)] = [(int(x) / units, int(y) / units)
                                    for x, y in re.findall(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", entry)]
     return taps
+
+
+def spare_section(groups, names, centres):
+    """The page's spare groups, with the used cells marked, and the reach of each kind"""
+    counted = [group.centre for number, group in sorted(groups.items()) if group.counts]
+    farthest = nearest_distances(centres, counted).max() if counted else None
+    lines = [
+        "Spare groups",
+        "------------",
+        "",
+        "Every group stands in one row, with its inputs tied low, the resets of its",
+        "flip-flops tied high and their clocks on ``core_clk``. A spare cell is used",
+        "once an input leaves its group's tie nets or its output drives a pin. The",
+        "flip-flops' clocks stay on the tree and are not judged. A group counts while",
+        "it keeps an unused flip-flop and an unused ``nand2`` or ``nor2``. The place",
+        "of a group is the mean of its cells' centres, and its cells are named",
+        "without the kit's ``sg13g2_`` prefix.",
+        "",
+    ]
+    if farthest is None:
+        lines += ["No group counts, so no cell is within %.0f um of one." % REACH_UM, ""]
+    else:
+        lines += ["%d of %d groups count. No standard cell is further than %.1f um from"
+                  % (len(counted), len(groups), farthest),
+                  "its nearest counted group, against a limit of %.0f um." % REACH_UM, ""]
+    rows = []
+    for number, group in sorted(groups.items()):
+        masters = collections.Counter(master for name, master in group.ties)
+        masters.update(cell.master for cell in group.cells)
+        used = collections.Counter(cell.master for cell in group.cells if cell.used)
+        listed = []
+        for master, count in sorted(masters.items()):
+            entry = "%d %s" % (count, master) if count > 1 else master
+            if used[master]:
+                entry += " (%d used)" % used[master] if count > 1 else " (used)"
+            listed.append(entry.replace("sg13g2_", ""))
+        rows.append(["``spare_%d``" % number, "%.1f" % group.centre[0], "%.1f" % group.centre[1],
+                     "yes" if group.counts else "no (%s)" % ", ".join(group.problems), ", ".join(listed)])
+    lines += table(["Group", "x (um)", "y (um)", "Counts", "Cells"], rows)
+
+    lines += [
+        "The distance of each kind is from the farthest standard cell to the",
+        "nearest unused cell of that kind.",
+        "",
+    ]
+    rows = []
+    kind_masters = {kind: master.replace("sg13g2_", "") for master, kind in KINDS.items()}
+    for kind, (count, distance, name) in kind_reach(names, centres, groups).items():
+        rows.append([kind_masters[kind], count, "%.1f" % distance if count else "none unused"])
+    return lines + table(["Cell", "Unused", "Distance (um)"], rows)
 
 
 def rail_drops(folder):
@@ -130,13 +181,16 @@ def main():
             if len(taps.get(rail, [])) != len(planned):
                 raise InputError("%s has %d %s taps, not %d" % (args.def_file, len(taps.get(rail, [])), rail, len(planned)))
 
-        # Measure the spare groups' reach
-        cells, members = spare_groups(components, sizes)
-        if not members:
+        # Mark the used spare cells and measure the reach
+        names, centres = logic_cells(components, sizes)
+        nets = read_spare_nets(open(args.def_file).read(), args.def_file)
+        groups = judge_spares(components, names, centres, nets, pin_directions(cell_lef(), set(KINDS) | TIE_MASTERS))
+        if not groups:
             raise InputError("%s has no spare group" % args.def_file)
-        centres = group_centres(members)
-        nearest = nearest_distances(cells, centres)
-        print("spare groups: %d, farthest cell %.1f um" % (len(members), nearest.max()))
+        spares = spare_section(groups, names, centres)
+        print("spare groups: %d, %d count, %d used spare cells"
+              % (len(groups), sum(group.counts for group in groups.values()),
+                 sum(cell.used for group in groups.values() for cell in group.cells)))
 
         # Sum the decap
         decap_count, decap_area, cell_area = decap_share(components, sizes)
@@ -154,7 +208,7 @@ def main():
         bist_figures = read_figures(os.path.join(mbist_folder, "report.json"), ["ir_drop_pct", "power_mw"])
         if figures is None or bist_figures is None:
             raise InputError("a sign-off report lacks its IR or power figure")
-    except (InputError, OSError, ValueError, KeyError) as error:
+    except (InputError, LayoutError, OSError, ValueError, KeyError) as error:
         print("FAIL %s" % error)
         print("spares and IR: fail")
         return 1
@@ -172,23 +226,8 @@ def main():
         "static IR drop of each rail, the decap and the supply taps of the",
         "{:,.0f} x {:,.0f} um layout.".format(width, height),
         "",
-        "Spare groups",
-        "------------",
-        "",
-        "Every group stands in one row, with its inputs tied low, the resets of its",
-        "flip-flops tied high and their clocks on ``core_clk``. The place of a group",
-        "is the mean of its cells' centres, and its cells are named without the",
-        "kit's ``sg13g2_`` prefix. No standard cell is further than %.1f um from" % nearest.max(),
-        "its nearest group, against a limit of %.0f um." % REACH_UM,
-        "",
     ]
-    rows = []
-    for number, (x, y) in zip(sorted(members), centres):
-        masters = collections.Counter(master.replace("sg13g2_", "") for name, master, centre in members[number])
-        listed = ", ".join("%d %s" % (count, master) if count > 1 else master
-                           for master, count in sorted(masters.items()))
-        rows.append(["``spare_%d``" % number, "%.1f" % x, "%.1f" % y, listed])
-    lines += table(["Group", "x (um)", "y (um)", "Cells"], rows)
+    lines += spares
 
     lines += [
         "Static IR drop",

@@ -18,6 +18,37 @@ synth = "build/eco/synth/stap.v"
 def = "build/eco/final/stap.def"
 gds = "build/eco/final/stap.gds"
 
+# Release 1.2 is a metal-only ECO on the routed layout of release 1.1. Only
+# the wiring of the nets whose pins changed may differ, on Metal1 to Metal5
+# and Via1 to Via4, which those nets used before the ECO or use now.
+[frozen]
+start = "build/stap/final/stap.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+reason = "the overrun interrupt is patched into release 1.1 through its spare cells, with the masks below Metal1 and the top metal kept"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The patch changes the pins of 43 nets, listed in build/eco/changed_nets.txt
+[[goal]]
+figure = "nets_rerouted"
+min = 43
+max = 43
+
 [[mode]]
 name = "func"
 sdc = ["constraints/stap_func.sdc"]

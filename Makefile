@@ -319,6 +319,9 @@ endef
 
 own-checks-bad: check-floorplan-bad check-reset-x-bad check-mbist-bad check-scan-bad check-activity-bad
 	$(call must_fail,check-spares,python3 scripts/check_spares.py tests/cases/spares_bad.def)
+	@python3 scripts/write_compare_case.py $(BUILD)/compare_before.gds $(BUILD)/compare_after.gds
+	$(call must_fail_for,compare-gds-bad,python3 scripts/compare_gds.py $(BUILD)/compare_before.gds $(BUILD)/compare_after.gds,\
+	  'cell case_cell is placed differently' 'base layer Activ.drawing 1/0 differs')
 	$(call must_fail_as_listed,check-spares-used,python3 scripts/check_spares.py tests/cases/spares_used_bad.def,tests/cases/spares_used_bad.reasons)
 	$(call must_fail,check-decap,python3 scripts/check_decap.py tests/cases/decap_bad.def)
 	$(call must_fail,check-clocks,python3 scripts/check_clocks.py tests/cases/clocks_bad.txt)

@@ -98,10 +98,11 @@ eco-compare-gds: $(ECO_FINAL)/stap.gds $(BUILD)/final/stap.gds scripts/compare_g
 # so that no rule of release 1.1's flow builds into the ECO's folder.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_BUILD)/signoff \
   -o $(ECO_FINAL)/stap.def -o $(ECO_FINAL)/stap.gds
+ECO_SCAN_PATTERNS ?= 16
 ECO_OWN_CHECKS := check-layout check-spares check-decap check-clocks check-layers check-reset-x check-mbist \
   check-lef check-liberty check-ir
 
-.PHONY: eco-views eco-check-scan eco-check-views eco-own-checks eco-power-mbist eco-signoff eco-ci
+.PHONY: eco-views eco-check-scan eco-check-scan-bad eco-check-views eco-own-checks eco-power-mbist eco-signoff eco-ci
 
 eco-views: $(ECO_FINAL)/stap.gds
 	@$(ECO_MAKE) views
@@ -127,12 +128,39 @@ eco-check-views: eco-views views
 eco-check-scan: $(ECO_FINAL)/stap.def $(SCAN_CHAINS) $(PLACED_NETLIST)
 	@$(SCAN_CHECK) --out $(ECO_BUILD)/scan_sim --netlist final=$(ECO_FINAL)/stap.v --netlist place_detail=$(PLACED_NETLIST)
 
+# Out of the chains, the ECO's flops hold in scan whatever the logic left,
+# which a tester can't know. Both cases give them an unknown next state. Held
+# in reset in test mode, as built, they must capture no unknown bit. The bad
+# case joins their resets to the core reset alone, as in the first plan, and
+# the check must find the unknown bits that they pass on.
+ECO_SCAN_CASES := $(ECO_BUILD)/scan_sim_cases
+
+eco-check-scan-bad: $(ECO_FINAL)/stap.def $(SCAN_CHAINS) $(PLACED_NETLIST) scripts/eco_scan_case.py
+	@mkdir -p $(ECO_SCAN_CASES)
+	@python3 scripts/eco_scan_case.py $(ECO_FINAL)/stap.v $(ECO_SCAN_CASES)/held.v
+	@python3 scripts/eco_scan_case.py --unheld $(ECO_FINAL)/stap.v $(ECO_SCAN_CASES)/unheld.v
+	@$(SCAN_CHECK) --out $(ECO_SCAN_CASES)/held --patterns $(ECO_SCAN_PATTERNS) --netlist held=$(ECO_SCAN_CASES)/held.v \
+	  > $(ECO_SCAN_CASES)/held.log 2>&1; \
+	if tail -1 $(ECO_SCAN_CASES)/held.log | grep -qx 'scan check: pass'; then \
+	  echo "eco-check-scan-bad: held in reset, the flops pass on no unknown bit"; \
+	else \
+	  tail -20 $(ECO_SCAN_CASES)/held.log; echo "eco-check-scan-bad: the held flops failed the check"; exit 1; \
+	fi
+	@$(SCAN_CHECK) --out $(ECO_SCAN_CASES)/unheld --patterns $(ECO_SCAN_PATTERNS) --netlist unheld=$(ECO_SCAN_CASES)/unheld.v \
+	  > $(ECO_SCAN_CASES)/unheld.log 2>&1; \
+	if tail -1 $(ECO_SCAN_CASES)/unheld.log | grep -qx 'scan check: fail' \
+	    && grep '^FAIL .*unknown' $(ECO_SCAN_CASES)/unheld.log; then \
+	  echo "eco-check-scan-bad: reset by the core reset alone, the case failed as it must"; \
+	else \
+	  tail -20 $(ECO_SCAN_CASES)/unheld.log; echo "eco-check-scan-bad: the check did not find the unknown capture"; exit 1; \
+	fi
+
 eco-power-mbist: $(ECO_FINAL)/stap.gds
 	signoff run signoff/stap_eco.toml -D power_mode=mbist -D power_run=test=mbist \
 	  -D power_from=bist_start_ns -D power_to=bist_end_ns --only power,ir \
 	  -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff/mbist_power
 
-eco-own-checks: eco-compare-gds eco-check-scan eco-check-views
+eco-own-checks: eco-compare-gds eco-check-scan eco-check-scan-bad eco-check-views
 	@$(ECO_MAKE) -k $(ECO_OWN_CHECKS) check-activity RTL_FILES="$(ECO_RTL_FILES)"
 
 # Sign-off of the ECO layout, then the own checks on it

@@ -31,12 +31,12 @@ def layer_names():
 
 
 def digest(path):
-    """A digest of each layer's shapes in every cell, and of every cell's instances"""
+    """A digest of each layer's shapes in every cell, the placements of each
+    cell, and the layers that each cell holds with its children"""
     layout = db.Layout()
     layout.read(path)
     layers = collections.defaultdict(lambda: [0, hashlib.sha256()])
-    instances = hashlib.sha256()
-    count = 0
+    placements = collections.defaultdict(list)
     for cell in sorted(layout.each_cell(), key=lambda cell: cell.name):
         for index in layout.layer_indexes():
             info = layout.get_info(index)
@@ -48,13 +48,19 @@ def digest(path):
             entry[1].update(cell.name.encode())
             for shape in shapes:
                 entry[1].update(shape.encode())
-        placed = sorted("%s %s" % (instance.cell.name, instance.cplx_trans) for instance in cell.each_inst())
-        count += len(placed)
-        instances.update(cell.name.encode())
-        for line in placed:
-            instances.update(line.encode())
-    cells = sorted(cell.name for cell in layout.each_cell())
-    return {key: (value[0], value[1].hexdigest()) for key, value in layers.items()}, instances.hexdigest(), count, cells
+        for instance in cell.each_inst():
+            placements[instance.cell.name].append("%s %s" % (cell.name, instance.cplx_trans))
+    placed = {name: (len(lines), hashlib.sha256("\n".join(sorted(lines)).encode()).hexdigest())
+              for name, lines in placements.items()}
+    contents = {}
+    for cell in layout.each_cell():
+        held = set()
+        for index in layout.layer_indexes():
+            if not cell.bbox_per_layer(index).empty():
+                info = layout.get_info(index)
+                held.add((info.layer, info.datatype))
+        contents[cell.name] = held
+    return {key: (value[0], value[1].hexdigest()) for key, value in layers.items()}, placed, contents
 
 
 def main():
@@ -66,33 +72,45 @@ def main():
 
     names = layer_names()
     print("reading %s" % args.before)
-    before, before_instances, before_count, before_cells = digest(args.before)
+    before, before_placed, before_contents = digest(args.before)
     print("reading %s" % args.after)
-    after, after_instances, after_count, after_cells = digest(args.after)
+    after, after_placed, after_contents = digest(args.after)
+
+    # A cell placed differently changes every layer it holds: vias are placed
+    # as cells of their own, and standard cells and RAMs hold base layers
+    failures = []
+    moved = {}
+    for name in sorted(set(before_placed) | set(after_placed)):
+        old = before_placed.get(name, (0, ""))
+        new = after_placed.get(name, (0, ""))
+        if old == new:
+            continue
+        held = before_contents.get(name, set()) | after_contents.get(name, set())
+        base = sorted(names.get(key, "unnamed") for key in held if not METAL.match(names.get(key, "").split(".")[0]))
+        if base:
+            failures.append("cell %s is placed differently (%d before, %d after) and holds %s"
+                            % (name, old[0], new[0], " ".join(base)))
+        for key in held:
+            moved.setdefault(key, []).append("%s %d to %d" % (name, old[0], new[0]))
 
     rows = []
     changed = []
-    failures = []
-    for key in sorted(set(before) | set(after)):
+    for key in sorted(set(before) | set(after) | set(moved)):
         name = names.get(key, "unnamed")
         shapes_before = before.get(key, (0, ""))
         shapes_after = after.get(key, (0, ""))
-        same = shapes_before[1] == shapes_after[1]
+        same = shapes_before[1] == shapes_after[1] and key not in moved
         label = "%s %d/%d" % (name, key[0], key[1])
-        rows.append("%-26s %10d %10d  %s" % (label, shapes_before[0], shapes_after[0], "same" if same else "differs"))
+        placed = "; placed cells %s" % ", ".join(moved[key]) if key in moved else ""
+        rows.append("%-26s %10d %10d  %s%s" % (label, shapes_before[0], shapes_after[0],
+                                              "same" if same else "differs", placed))
         if not same:
             changed.append(label)
             if not METAL.match(name.split(".")[0]):
                 failures.append("base layer %s differs" % label)
-    if before_cells != after_cells:
-        failures.append("the cells differ: %s" % " ".join(sorted(set(before_cells) ^ set(after_cells))))
-    if before_instances != after_instances:
-        failures.append("the instances differ (%d before, %d after)" % (before_count, after_count))
 
     table = ["%-26s %10s %10s  %s" % ("layer", "before", "after", "shapes")] + rows
     print("\n".join(table))
-    print("instances: %d before, %d after, %s" % (before_count, after_count,
-                                                   "same" if before_instances == after_instances else "differ"))
     print("layers that differ: %s" % (" ".join(changed) or "none"))
     if args.report:
         with open(args.report, "w") as report:

@@ -177,12 +177,20 @@ registers and the block's are balanced. The table is filled from the final
 run's models. They are abstracts of the block, so treat the figures as
 estimates and take exact ones from ``stap.v`` with the SPEF.
 
-==============  ================  ================  ================
-Clock           slow (ns)         typical (ns)      fast (ns)
-==============  ================  ================  ================
-``core_clk``    1.603             1.042             0.729
-``fabric_clk``  0.347             0.224             0.157
-==============  ================  ================  ================
+=======  ==============  ================  ================  ================
+Release  Clock           slow (ns)         typical (ns)      fast (ns)
+=======  ==============  ================  ================  ================
+1.2      ``core_clk``    1.698             1.143             0.827
+1.2      ``fabric_clk``  0.366             0.244             0.179
+1.1      ``core_clk``    1.603             1.042             0.729
+1.1      ``fabric_clk``  0.347             0.224             0.157
+=======  ==============  ================  ================  ================
+
+Release 1.2 has release 1.1's clock trees unchanged. Its models are written
+from a database read from the final DEF, which sign-off reads too, and that
+extraction gives the trees about 0.1 ns more latency than release 1.1's
+models, which were written from the router's own database. Use the release
+1.2 figures with the release 1.2 views.
 
 Port budgets
 ------------

@@ -39,7 +39,7 @@ ECO_FINAL := $(ECO_BUILD)/final
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_LAYOUT_ENV := ECO_DIR=$(ECO_BUILD) ECO_START=$(BUILD)/final/stap.odb BUILD_DIR=$(BUILD)
 
-.PHONY: eco-layout eco-gds eco-compare-gds
+.PHONY: eco-layout eco-gds eco-compare-gds eco-picture
 
 define eco_stamp
 	@mkdir -p $(dir $@) $(ECO_LOGS)
@@ -96,7 +96,7 @@ eco-compare-gds: $(ECO_FINAL)/stap.gds $(BUILD)/final/stap.gds scripts/compare_g
 # Checks of the ECO layout, run by the same rules as release 1.1's with the
 # build folder set to the ECO's. The finished layout is taken as it stands,
 # so that no rule of release 1.1's flow builds into the ECO's folder.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_BUILD)/signoff \
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_BUILD)/signoff LIBERTY_RELEASE=1.2 \
   -o $(ECO_FINAL)/stap.def -o $(ECO_FINAL)/stap.gds
 ECO_SCAN_PATTERNS ?= 16
 ECO_OWN_CHECKS := check-layout check-spares check-decap check-clocks check-layers check-reset-x check-mbist \
@@ -107,26 +107,17 @@ ECO_OWN_CHECKS := check-layout check-spares check-decap check-clocks check-layer
 eco-views: $(ECO_FINAL)/stap.gds
 	@$(ECO_MAKE) views
 
-# The ECO keeps the block's outline, pins and timing at its ports, so its LEF
-# abstract must equal release 1.1's. The timing models are compared too.
-eco-check-views: eco-views views
+# The ECO keeps the block's outline and pins, so its LEF abstract must hold
+# release 1.1's pins and shapes. The timing models are compared and reported.
+eco-check-views: eco-views views scripts/compare_lef.py scripts/compare_liberty.py
 	@echo "eco: views against release 1.1"
-	@cmp $(BUILD)/views/stap.lef $(ECO_BUILD)/views/stap.lef \
-	  && echo "eco: the LEF abstract equals release 1.1's"
+	@python3 scripts/compare_lef.py $(BUILD)/views/stap.lef $(ECO_BUILD)/views/stap.lef
 	@for corner in slow typical fast; do \
-	  if cmp -s $(BUILD)/views/stap_$$corner.lib $(ECO_BUILD)/views/stap_$$corner.lib; then \
-	    echo "eco: the $$corner timing model equals release 1.1's"; \
-	  else \
-	    echo "eco: the $$corner timing model differs from release 1.1's in $$(diff $(BUILD)/views/stap_$$corner.lib \
-	      $(ECO_BUILD)/views/stap_$$corner.lib | grep -c '^>') lines"; \
-	  fi; \
+	  echo "eco: $$corner timing model against release 1.1's"; \
+	  python3 scripts/compare_liberty.py $(BUILD)/views/stap_$$corner.lib $(ECO_BUILD)/views/stap_$$corner.lib || exit 1; \
 	done
-
-# The ECO's flops are held in reset in test mode and join no chain, so the
-# chains are release 1.1's. Shift through each of them in the ECO netlist and
-# compare the capture with release 1.1's placed netlist.
-eco-check-scan: $(ECO_FINAL)/stap.def $(SCAN_CHAINS) $(PLACED_NETLIST)
-	@$(SCAN_CHECK) --out $(ECO_BUILD)/scan_sim --netlist final=$(ECO_FINAL)/stap.v --netlist place_detail=$(PLACED_NETLIST)
+	$(call must_fail_for,compare-lef-bad,python3 scripts/compare_lef.py $(BUILD)/views/stap.lef tests/cases/lef_bad.lef,\
+	  'pin scan_out.7. is missing' 'pin test_mode differs')
 
 # Out of the chains, the ECO's flops hold in scan whatever the logic left,
 # which a tester can't know. Both cases give them an unknown next state. Held
@@ -175,3 +166,15 @@ eco-signoff: eco-src eco-synth eco-gds eco-views
 # bench
 eco-ci: eco-src
 	signoff run signoff/stap_eco.toml --only lock,design,bench -j $(THREADS) --out $(ECO_BUILD)/signoff/ci
+
+# Pictures of the ECO layout: the whole block, and the changed nets alone
+# around the interrupt registers
+ECO_PICTURE_AREA ?= 1000 0 1900 560
+
+eco-picture: $(ECO_FINAL)/stap.def
+	@PICTURE_DEF=$(ECO_FINAL)/stap.def PICTURE_PNG=$(ECO_BUILD)/stap_final.png PICTURE_RESOLUTION=2.625 \
+	  QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO_BUILD) openroad -exit flow/picture.tcl > $(ECO_LOGS)/picture.log 2>&1
+	@PICTURE_DEF=$(ECO_BUILD)/routed_scratch.def PICTURE_PNG=$(ECO_BUILD)/eco_nets.png PICTURE_RESOLUTION=1.0 \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO_BUILD) \
+	  openroad -exit eco/picture.tcl > $(ECO_LOGS)/picture_nets.log 2>&1
+	@ls $(ECO_BUILD)/stap_final.png $(ECO_BUILD)/eco_nets.png

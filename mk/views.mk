@@ -3,6 +3,7 @@
 VIEWS_DIR := $(BUILD)/views
 FINAL_DEF := $(BUILD)/final/stap.def
 LIBERTY_MODELS := $(foreach corner,slow typical fast,$(VIEWS_DIR)/stap_$(corner).lib)
+LIBERTY_RELEASE ?= 1.1
 
 # The table is committed from the release layout, named by its commit
 SPARES_IR ?= doc/spares_ir.rst
@@ -15,7 +16,7 @@ check-lef: $(VIEWS_DIR)/stamp scripts/check_lef.py
 
 # The latency that the models give must stand in the integration notes
 check-liberty: $(VIEWS_DIR)/stamp scripts/check_liberty.py
-	python3 scripts/check_liberty.py $(LIBERTY_MODELS) --def $(FINAL_DEF)
+	python3 scripts/check_liberty.py $(LIBERTY_MODELS) --def $(FINAL_DEF) --release $(LIBERTY_RELEASE)
 
 spares-ir: $(FINAL_DEF) scripts/spares_ir.py
 	python3 scripts/spares_ir.py --def $(FINAL_DEF) --signoff $(SIGNOFF_OUT) --run "$(SPARES_IR_RUN)" --out $(SPARES_IR)

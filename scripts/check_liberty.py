@@ -23,7 +23,7 @@ PORT_CLOCKS = [
 ]
 RELEASE_ARCS = ("setup_rising", "recovery_rising")
 LATENCY_TOLERANCE_NS = 0.005
-LATENCY_ROW = re.compile(r"^``(\w+)``\s+(\d+\.\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)\s*$")
+LATENCY_ROW = re.compile(r"^(?:(\d+\.\d+)\s+)?``(\w+)``\s+(\d+\.\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)\s*$")
 CORNERS = ("slow", "typical", "fast")
 
 TOKEN = re.compile(r'\s*(?:/\*.*?\*/|\\\n|("(?:[^"\\]|\\.)*")|([{}();:,])|([^\s{}();:,"\\]+))', re.S)
@@ -97,12 +97,16 @@ def read_liberty(path):
     return library
 
 
-def notes_latency(path):
+def notes_latency(path, release):
+    """The latency rows of the notes, those of the given release where a row names one"""
     figures = {}
     for line in open(path):
         match = LATENCY_ROW.match(line.strip())
-        if match and match.group(1) in CLOCKS:
-            figures[match.group(1)] = dict(zip(CORNERS, (float(value) for value in match.groups()[1:])))
+        if not match or match.group(2) not in CLOCKS:
+            continue
+        if match.group(1) is not None and match.group(1) != release:
+            continue
+        figures[match.group(2)] = dict(zip(CORNERS, (float(value) for value in match.groups()[2:])))
     return figures
 
 
@@ -216,6 +220,7 @@ def main():
     parser.add_argument("models", nargs="+", help="Liberty models, one a corner")
     parser.add_argument("--def", dest="def_file", required=True, help="layout whose ports the models must have")
     parser.add_argument("--notes", default="doc/integration.rst")
+    parser.add_argument("--release", default="1.2", help="release whose latency rows the models must match")
     parser.add_argument("--signoff", default="signoff/stap.toml", help="configuration that lists unread inputs")
     args = parser.parse_args()
 
@@ -228,7 +233,7 @@ def main():
     print("reading %s" % args.def_file)
     ports = [name for name in read_def(args.def_file)[3] if name not in ("VDD", "VSS")]
     unread = unread_inputs(args.signoff)
-    notes = notes_latency(args.notes)
+    notes = notes_latency(args.notes, args.release)
     print("ports: %d, unread inputs: %s" % (len(ports), ", ".join(sorted(unread))))
     for path in args.models:
         check_model(path, ports, unread, notes, fail)

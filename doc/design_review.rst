@@ -280,10 +280,11 @@ patches that ``make eco-src`` applies to a copy of the frozen sources.
        fails on any unknown captured bit. The coverage lost is the faults
        in the two flops, the gates that set them and the new terms into
        ``irq_level`` and read data bit 8, which scan cannot observe while
-       the flops are held in reset. The run record of the
-       overrun-interrupt ECO gives their count.
+       the flops are held in reset: 94 stuck-at faults, 0.017% of the
+       block's (run record *Overrun interrupt ECO*).
      - ``make eco-check-scan`` on every chain of the ECO netlist; ``make
-       eco-check-reset-x``
+       eco-check-scan-bad``, in which the flops take an unknown next
+       state and fail the check only when reset by the core reset alone
    * - ECO-3
      - Using a group beside the keep-out, for example ``spare_59``, leaves
        a cell about 225 um from the next group, over the 150 um rule. The
@@ -297,7 +298,11 @@ patches that ``make eco-src`` applies to a copy of the frozen sources.
        unused spare cell is reported. The spare table is generated again
        from the ECO layout with the used cells marked.
      - ``make check-spares``; ``make own-checks-bad`` fails it on
-       ``spares_used_bad.def``, a layout with a used group
+       ``spares_used_bad.def``, a layout with a used group. On release
+       1.1's layout, losing ``spare_59`` alone leaves a cell 170.9 um from
+       the next group, since that group does not stand beside the
+       keep-out. Losing ``spare_4`` or ``spare_58`` leaves 224.9 and
+       228.9 um.
    * - ECO-4
      - The frozen flow's antenna repair inserts diodes, and its routed
        repair removes and places filler cells again. Both break the frozen

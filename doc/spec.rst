@@ -580,9 +580,9 @@ In release 1.2 the two flip-flops of the overrun interrupt (bit 8 of
 ``IRQ_STATUS`` and of ``IRQ_ENABLE``) are held in reset while ``test_mode``
 is 1, so that they hold no unknown state in scan. These flip-flops, the gates
 that set them and their terms into ``irq_level`` and read data bit 8 are
-therefore not observed in scan. The faults in this logic are the test
-coverage that release 1.2 loses, and the run record of the overrun-interrupt
-ECO gives their count.
+therefore not observed in scan. The faults in this logic, 94 stuck-at
+faults or 0.017% of the block's, are the test coverage that release 1.2
+loses.
 
 Memory bypass
 ~~~~~~~~~~~~~

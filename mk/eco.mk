@@ -39,7 +39,7 @@ ECO_FINAL := $(ECO_BUILD)/final
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_LAYOUT_ENV := ECO_DIR=$(ECO_BUILD) ECO_START=$(BUILD)/final/stap.odb BUILD_DIR=$(BUILD)
 
-.PHONY: eco-layout eco-gds eco-compare-gds eco-picture
+.PHONY: eco-layout eco-gds eco-compare-gds eco-picture eco-spares-ir
 
 define eco_stamp
 	@mkdir -p $(dir $@) $(ECO_LOGS)
@@ -119,6 +119,12 @@ eco-check-views: eco-views views scripts/compare_lef.py scripts/compare_liberty.
 	$(call must_fail_for,compare-lef-bad,python3 scripts/compare_lef.py $(BUILD)/views/stap.lef tests/cases/lef_bad.lef,\
 	  'pin scan_out.7. is missing' 'pin test_mode differs')
 
+# The ECO's flops are held in reset in test mode and join no chain, so the
+# chains are release 1.1's. Shift through each of them in the ECO netlist and
+# compare the capture with release 1.1's placed netlist.
+eco-check-scan: $(ECO_FINAL)/stap.def $(SCAN_CHAINS) $(PLACED_NETLIST)
+	@$(SCAN_CHECK) --out $(ECO_BUILD)/scan_sim --netlist final=$(ECO_FINAL)/stap.v --netlist place_detail=$(PLACED_NETLIST)
+
 # Out of the chains, the ECO's flops hold in scan whatever the logic left,
 # which a tester can't know. Both cases give them an unknown next state. Held
 # in reset in test mode, as built, they must capture no unknown bit. The bad
@@ -178,3 +184,7 @@ eco-picture: $(ECO_FINAL)/stap.def
 	  PICTURE_AREA="$(ECO_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO_BUILD) \
 	  openroad -exit eco/picture.tcl > $(ECO_LOGS)/picture_nets.log 2>&1
 	@ls $(ECO_BUILD)/stap_final.png $(ECO_BUILD)/eco_nets.png
+
+# The page of spares and supply, from the ECO's layout and sign-off runs
+eco-spares-ir: $(ECO_FINAL)/stap.def
+	@$(ECO_MAKE) spares-ir SPARES_IR_RUN="$(SPARES_IR_RUN)"

@@ -25,14 +25,16 @@ Keep-out  (1,987.5, 1,192.5) to (2,385, 1,590)    397.5 x 397.5
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views into ``build/stap/views``. It
-reads the final database, which ``make finish`` builds, and runs the layout
+``make eco-views`` writes the hand-off views of release 1.2 into
+``build/eco/views``. It reads the ECO's final database and runs the layout
 tool once for the netlists, the abstract and the constraints, and once for
-each corner. The GDS comes from ``make gds``, which merges the kit's
-cell and RAM layouts into the final DEF and adds density fill, and the
-hand-off folder holds it beside the other views. The views of release 1.1
-were built by ``make views`` from a clean checkout of commit a1d519e. The
-commits after it up to the release change no input of the views.
+each corner. The GDS comes from ``make eco-gds``, which merges the kit's
+cell and RAM layouts into the ECO's final DEF and adds density fill, and the
+hand-off folder holds it beside the other views. The views of release 1.2
+were built from a clean checkout of commit b370dc5. ``make views`` writes
+release 1.1's views into ``build/stap/views`` the same way. The LEF
+abstract of release 1.2 has release 1.1's pins and shapes, so the chip's
+floorplan does not change.
 
 =======================  ============================================  ==========================================================
 File                     Contents                                      What you do with it
@@ -125,8 +127,8 @@ the chip's grid down to the taps adds to it. TopMetal2's global density
 rule (TM2.c, 25%) is left to the chip, whose straps must meet it over the
 block's area too.
 
-The figures below come from the sign-off of release 1.1 (a clean-checkout
-``make signoff`` at commit a1d519e). Power is an estimate, because sign-off
+The figures below come from the sign-off of release 1.2 (a clean-checkout
+``make signoff`` at commit b370dc5), and release 1.1 gave the same. Power is an estimate, because sign-off
 computes it at the typical corner only, from the activity of the bench's
 workload. ``doc/spares_ir.rst`` gives the places of the worst drops.
 
@@ -279,7 +281,9 @@ Scan test
 
 The block has full scan on ``sg13g2_sdfrbpq_1`` flip-flops in eight chains,
 ``scan_in[i]`` to ``scan_out[i]``. The lengths below come from the scan
-stitch of the release-1.1 run.
+stitch of the release-1.1 run, and release 1.2 keeps its chains. The two
+flip-flops that release 1.2 adds for the overrun interrupt join no chain and
+are held in reset while ``test_mode`` is 1.
 
 ==========  ==============  =======
 Chains      Clock           Flops

@@ -261,8 +261,8 @@ the cycle that you clear it                                                     
 ``IRQ_STATUS`` bit set by a dump    The bit stays set. A dump after the response of    ``meetings``, "dump meets an IRQ_STATUS
 or update in the cycle that you     your clear always sets it again.                   clear"
 clear it
-``IRQ_STATUS`` bit 8 set by a       The bit stays set, as ``STATUS.overrun`` does.     ``overrun_irq``, the clear of bit 8 in the
-dropped sample in the cycle that                                                       cycle of a dropped sample
+``IRQ_STATUS`` bit 8 set by a       The bit stays set, as ``STATUS.overrun`` does.     ``overrun_irq``, "drop meets an IRQ_STATUS
+dropped sample in the cycle that                                                       clear"
 you clear it (release 1.2)
 A sample during a core reset        Ignored. The first sample after the reset is       ``overrun``, "samples during a core
                                     accepted.                                          reset"

@@ -7,6 +7,9 @@ the fast corner for hold, overflow is what global routing left above the
 adjusted capacity, and DRC is the router's own count (the sign-off row
 gives sign-off's own slack). Area is the design
 area of the cells and RAMs as the layout reports it, without fill cells.
+The ECO row is the flow's own timing of the ECO database, which is read
+from the final DEF; its global routing figure does not apply, because only
+the 43 changed nets were routed.
 
 =========================  ============  ======  ======  ======  ========  ===  ===========
 Run                        Stage         WNS     TNS     Hold    Overflow  DRC  Area (um2)
@@ -33,6 +36,8 @@ Run                        Stage         WNS     TNS     Hold    Overflow  DRC  
 `outline_1_1`_             place_detail  0.382   0.000   --      --        --   2,343,684
 `outline_1_1`_             final         0.188   0.000   0.047   152       0    2,508,740
 `release_1_1`_             sign-off      0.170   0.000   0.045   152       0    2,508,740
+`eco_overrun_irq`_         eco final     0.163   0.000   0.047   --        0    2,508,740
+`release_1_2`_             sign-off      0.170   0.000   0.045   --        0    2,508,740
 =========================  ============  ======  ======  ======  ========  ===  ===========
 
 The hold figure of ``place_first`` is at the slow corner with ideal clocks,
@@ -55,9 +60,13 @@ before the clock tree.
 .. _release_1_0: release_1_0.rst
 .. _outline_1_1: outline_1_1.rst
 .. _release_1_1: release_1_1.rst
+.. _eco_overrun_irq: eco_overrun_irq.rst
+.. _release_1_2: release_1_2.rst
 
-The last whole sign-off run, that of release 1.1, is recorded in
-`release_1_1 <release_1_1.rst>`_, and earlier ones in `release_1_0 <release_1_0.rst>`_, `signoff_fill <signoff_fill.rst>`_, `signoff_release <signoff_release.rst>`_ and `signoff_freeze <signoff_freeze.rst>`_. The mutant check's first
+The last whole sign-off run, that of release 1.2 and of release 1.1 rebuilt
+beside it, is recorded in `release_1_2 <release_1_2.rst>`_, the ECO that
+made release 1.2 in `eco_overrun_irq <eco_overrun_irq.rst>`_, and earlier
+runs in `release_1_1 <release_1_1.rst>`_, `release_1_0 <release_1_0.rst>`_, `signoff_fill <signoff_fill.rst>`_, `signoff_release <signoff_release.rst>`_ and `signoff_freeze <signoff_freeze.rst>`_. The mutant check's first
 run and the bench's answer to its survivors are in `mutants_index <mutants_index.rst>`_.
 The density fill of the final GDS is recorded in `gds_fill <gds_fill.rst>`_, and the first
 keep-out check of the final GDS in `keepout_check <keepout_check.rst>`_. The memory bypass

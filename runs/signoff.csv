@@ -22,3 +22,26 @@ stap,setup_slack_ns,0.169791
 stap,synth_cells,60446
 stap,timed_endpoints,101947
 stap,wire_length_um,5.13602e+06
+stap_eco,bench_adapt_interval_cycles,4608
+stap_eco,bench_adapt_latency_cycles,1008
+stap_eco,bench_bist_end_ns,142543
+stap_eco,bench_bist_start_ns,422
+stap_eco,bench_cycles,58927
+stap_eco,bench_latency_cycles,50
+stap_eco,bench_latency_spread_cycles,0
+stap_eco,bench_sample_period_cycles,48
+stap_eco,bench_stream_end_ns,392367
+stap_eco,bench_stream_start_ns,264709
+stap_eco,cell_area_um2,1.45665e+06
+stap_eco,core_area_um2,3.77076e+06
+stap_eco,die_area_um2,3.79215e+06
+stap_eco,excepted_endpoints,34088
+stap_eco,exceptions,16
+stap_eco,hold_slack_ns,0.044718
+stap_eco,max_delays_ns,67.777
+stap_eco,period_ns,6.944
+stap_eco,power_mw,87.4025
+stap_eco,setup_slack_ns,0.169789
+stap_eco,synth_cells,60510
+stap_eco,timed_endpoints,101958
+stap_eco,wire_length_um,5.14006e+06

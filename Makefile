@@ -351,11 +351,17 @@ signoff:
 	exit $$status
 
 # Continuous integration: the locked limits, the design and its testbench,
-# the same for the patched copy of release 1.2, the flow through the stitched
-# placement, and the early sign-off of the legalized placement
+# the same for the patched copy of release 1.2 beside it, the flow through
+# the stitched placement, and the early sign-off of the legalized placement
 ci:
-	signoff run signoff/stap.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci
-	$(MAKE) --no-print-directory eco-ci
+	@mkdir -p build/eco
+	@status=0; \
+	$(MAKE) --no-print-directory eco-ci > build/eco/ci.log 2>&1 & eco=$$!; \
+	signoff run signoff/stap.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci \
+	  || status=1; \
+	wait $$eco || status=1; \
+	cat build/eco/ci.log; \
+	exit $$status
 	$(MAKE) --no-print-directory check-activity flow-ci own-checks-bad
 	signoff run signoff/stap.toml --early $(BUILD)/place_detail.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 

@@ -82,7 +82,8 @@
       "+test=resets",
       "+test=random_resets +seed=1",
       "+test=random_resets +seed=2",
-      "+test=meetings"
+      "+test=meetings",
+      "+test=overrun_irq"
     ],
     "timescale": "1ns/1ps"
   },

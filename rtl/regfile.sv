@@ -112,9 +112,9 @@ module regfile (
   logic [5:0]       sticky;
   logic [5:0]       sticky_clear;
   logic [15:0]      overrun_count;
-  logic [7:0]       irq_status;
-  logic [7:0]       irq_clear;
-  logic [7:0]       irq_enable;
+  logic [8:0]       irq_status;
+  logic [8:0]       irq_clear;
+  logic [8:0]       irq_enable;
 
   logic             read_global;
   logic             read_link;
@@ -289,18 +289,20 @@ module regfile (
     end
   end
 
-  // Update interrupt status and level
-  assign irq_clear = global_write[IRQ_STATUS] ? wdata[7:0] : 8'd0;
+  // Update interrupt status and level. Bit 8 is the overrun interrupt: it
+  // sets in the cycle of every dropped sample, and a drop in the cycle of a
+  // clear leaves it set, like the other bits.
+  assign irq_clear = global_write[IRQ_STATUS] ? wdata[8:0] : 9'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      irq_status <= 8'd0;
-      irq_enable <= 8'd0;
+      irq_status <= 9'd0;
+      irq_enable <= 9'd0;
       irq_level <= 1'b0;
     end else begin
-      irq_status <= (irq_status & ~irq_clear) | {update_done, dump_pulse};
+      irq_status <= (irq_status & ~irq_clear) | {overrun_pulse, update_done, dump_pulse};
       if (global_write[IRQ_ENABLE]) begin
-        irq_enable <= wdata[7:0];
+        irq_enable <= wdata[8:0];
       end
       irq_level <= |(irq_status & irq_enable);
     end
@@ -391,8 +393,8 @@ module regfile (
     global_word[P_INIT] = {8'd0, p_init};
     global_word[W_START] = w_start;
     global_word[W_START_TAP] = {27'd0, w_start_tap};
-    global_word[IRQ_STATUS] = {24'd0, irq_status};
-    global_word[IRQ_ENABLE] = {24'd0, irq_enable};
+    global_word[IRQ_STATUS] = {23'd0, irq_status};
+    global_word[IRQ_ENABLE] = {23'd0, irq_enable};
     global_word[CYCLE] = cycle;
     global_word[MBIST_STATUS] = {mbist_fail_mask, 14'd0, mbist_fail, mbist_done};
   end

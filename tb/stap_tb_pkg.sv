@@ -44,6 +44,7 @@ package stap_tb_pkg;
   localparam logic [31:0] W_START_RESET = 32'h0000_4000;
   localparam logic [31:0] CTRL_MASK     = 32'h000F_00F1;
   localparam logic [31:0] STATUS_STICKY = 32'h0000_0F06;
+  localparam logic [31:0] IRQ_OVERRUN   = 32'h0000_0100;
 
   localparam int CARRIER_COS [8] = '{2, 1, -1, -2, -2, -1, 1, 2};
   localparam int CARRIER_SIN [8] = '{1, 2, 2, 1, -1, -2, -2, -1};

@@ -25,7 +25,7 @@ export THREADS
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
-.PHONY: signoff-base synth floorplan pdn scan_swap place_global scan_stitch place_detail \
+.PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail \
   spares cts decap route_global route_detail eco finish gds views signoff ci check-layers \
   own-checks own-checks-bad check-layout check-spares check-decap check-clocks check-ir power-mbist \
   flow-ci design-checks timing check-floorplan check-floorplan-bad equivalence picture FORCE
@@ -319,9 +319,6 @@ endef
 
 own-checks-bad: check-floorplan-bad check-reset-x-bad check-mbist-bad check-scan-bad check-activity-bad
 	$(call must_fail,check-spares,python3 scripts/check_spares.py tests/cases/spares_bad.def)
-	@python3 scripts/write_compare_case.py $(BUILD)/compare_before.gds $(BUILD)/compare_after.gds
-	$(call must_fail_for,compare-gds-bad,python3 scripts/compare_gds.py $(BUILD)/compare_before.gds $(BUILD)/compare_after.gds,\
-	  'cell case_cell is placed differently' 'base layer Activ.drawing 1/0 differs')
 	$(call must_fail_as_listed,check-spares-used,python3 scripts/check_spares.py tests/cases/spares_used_bad.def,tests/cases/spares_used_bad.reasons)
 	$(call must_fail,check-decap,python3 scripts/check_decap.py tests/cases/decap_bad.def)
 	$(call must_fail,check-clocks,python3 scripts/check_clocks.py tests/cases/clocks_bad.txt)
@@ -333,35 +330,21 @@ own-checks-bad: check-floorplan-bad check-reset-x-bad check-mbist-bad check-scan
 	@python3 scripts/write_gds_case.py keepout $(BUILD)/layers_keepout.gds
 	$(call must_fail_as_listed,check-layers-keepout,python3 scripts/check_layers.py $(BUILD)/layers_keepout.gds,tests/cases/layers_keepout.reasons)
 
-# Sign-off of release 1.1's filled layout, then the checks of our own. Every
-# part runs, and any failure fails the target. SIGNOFF_FLAGS=--record writes
-# the run's figures to runs/signoff.csv.
-signoff-base: gds views
+# Sign-off of the filled layout, then the checks of our own. Every part runs,
+# and any failure fails the target. SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv.
+signoff: gds views
 	@status=0; \
 	signoff run signoff/stap.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory power-mbist || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-# Release 1.2: release 1.1 first, then its overrun-interrupt ECO (mk/eco.mk)
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	exit $$status
-
 # Continuous integration: the locked limits, the design and its testbench,
-# the same for the patched copy of release 1.2 beside it, the flow through
-# the stitched placement, and the early sign-off of the legalized placement
+# the flow through the stitched placement, and the early sign-off of the
+# legalized placement
 ci:
-	@mkdir -p build/eco
-	@status=0; \
-	$(MAKE) --no-print-directory eco-ci > build/eco/ci.log 2>&1 & eco=$$!; \
-	signoff run signoff/stap.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci \
-	  || status=1; \
-	wait $$eco || status=1; \
-	cat build/eco/ci.log; \
-	exit $$status
+	signoff run signoff/stap.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci
 	$(MAKE) --no-print-directory check-activity flow-ci own-checks-bad
 	signoff run signoff/stap.toml --early $(BUILD)/place_detail.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
@@ -370,4 +353,3 @@ include mk/netlist.mk
 include mk/scan.mk
 include mk/views.mk
 include mk/activity.mk
-include mk/eco.mk

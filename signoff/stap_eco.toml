@@ -1,188 +1,0 @@
-include = "signoff/stap.limits.toml"
-design = "eco/design.json"
-patience = 3
-
-# The workload's stream gives power and IR; make power-mbist sets the BIST
-# run and its window instead
-[vars]
-power_mode = "func"
-power_run = "test=workload"
-power_from = "stream_start_ns"
-power_to = "stream_end_ns"
-
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-[files]
-synth = "build/eco/synth/stap.v"
-def = "build/eco/final/stap.def"
-gds = "build/eco/final/stap.gds"
-
-# Release 1.2 is a metal-only ECO on the routed layout of release 1.1. Only
-# the wiring of the nets whose pins changed may differ, on Metal1 to Metal5
-# and Via1 to Via4, which those nets used before the ECO or use now.
-[frozen]
-start = "build/stap/final/stap.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopMetal1", "TopVia1"]
-reason = "the overrun interrupt is patched into release 1.1 through its spare cells, with the masks below Metal1 and the top metal kept"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The patch changes the pins of 43 nets, listed in build/eco/changed_nets.txt
-[[goal]]
-figure = "nets_rerouted"
-min = 43
-max = 43
-
-[[mode]]
-name = "func"
-sdc = ["constraints/stap_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/stap_shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/stap_mbist.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched into chains after the floorplan"
-
-# Ports and modes that the limits leave open
-[[timing.port]]
-name = "scan_in*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 1.736]
-driver = "sg13g2_buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func", "mbist"]
-output_ns = [0.0, 1.736]
-driver = "sg13g2_buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "mbist_*"
-output_ns = [0.0, 3.472]
-driver = "sg13g2_buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "sample_*"
-modes = ["shift"]
-input_ns = [0.0, 2.8]
-driver = "sg13g2_buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "epoch"
-modes = ["shift"]
-input_ns = [0.0, 3.8]
-driver = "sg13g2_buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "h*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "irq"
-modes = ["shift"]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_2"
-load_ff = 10
-
-# The grid is fed only at its ten TopMetal1 block pins, which stand where the
-# chip's TopMetal2 straps tap the block.
-[power]
-mode = "$power_mode"
-workload = "$power_run"
-from_ns = "$power_from"
-to_ns = "$power_to"
-
-# Clock-domain crossings of the AHB bridge
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_bridge.u_ahb_slave.request_toggle", "u_ahb_bridge.u_bridge_core.ack_toggle"]
-stages = 3
-reason = "request and acknowledge toggles cross through three stages, one more than the ready levels"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_bridge.u_ahb_slave.fabric_up", "u_ahb_bridge.u_bridge_core.core_up", "u_regfile.irq_level"]
-reason = "ready levels of each reset and the interrupt level, two stages on the receiving clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_bridge.u_ahb_slave.address", "u_ahb_bridge.u_ahb_slave.write", "u_ahb_bridge.u_ahb_slave.wdata"]
-reason = "the transfer is held in the fabric domain until the synchronized request toggle has been seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_bridge.u_bridge_core.read_data"]
-reason = "read data is held in the core domain until the synchronized acknowledge toggle has been seen"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["func", "mbist"]
-reason = "asserted asynchronously, released through each domain's two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives every flop's reset and holds it during shift and capture"
-
-# Inputs that the function does not need
-[[allow]]
-what = "unread_input"
-names = ["haddr[0]", "haddr[1]", "htrans[0]"]
-reason = "only word transfers are legal, and a sequential transfer is handled as a non-sequential one"

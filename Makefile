@@ -353,3 +353,4 @@ include mk/netlist.mk
 include mk/scan.mk
 include mk/views.mk
 include mk/activity.mk
+include mk/power.mk

@@ -22,6 +22,7 @@
     "rtl/engine_reciprocal.sv",
     "rtl/engine_sequencer.sv",
     "rtl/epoch_in.sv",
+    "rtl/gated_register.sv",
     "rtl/mbist_ctrl.sv",
     "rtl/regfile.sv",
     "rtl/regfile_config.sv",

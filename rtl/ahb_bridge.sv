@@ -5,6 +5,7 @@ module ahb_bridge (
   input  logic        fabric_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   input  logic        hsel,
   input  logic [15:0] haddr,
@@ -121,6 +122,7 @@ module ahb_bridge (
   bridge_core u_bridge_core (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .core_up(core_up),
     .fabric_ready(fabric_ready),
     .request_toggle(request_toggle_core),

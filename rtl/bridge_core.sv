@@ -3,6 +3,7 @@
 module bridge_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   output logic        core_up,
   input  logic        fabric_ready,
@@ -84,20 +85,34 @@ module bridge_core (
   end
 
   // Copy the transfer under the toggle
-  always_ff @(posedge clk) begin
-    if (start) begin
-      reg_addr <= fabric_address;
-      reg_write <= fabric_write;
-      reg_wdata <= fabric_wdata;
-    end
+  logic transfer_clk;
+
+  clock_gate u_transfer_gate (
+    .clk(clk),
+    .enable(start),
+    .scan_en(scan_en),
+    .gated_clk(transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
+    reg_addr <= fabric_address;
+    reg_write <= fabric_write;
+    reg_wdata <= fabric_wdata;
   end
 
   // Hold read data for the fabric
   // No reset here, so that data acknowledged just before a core reset stays valid.
-  always_ff @(posedge clk) begin
-    if (reg_ack && busy && !dropped) begin
-      read_data <= reg_rdata;
-    end
+  logic read_hold_clk;
+
+  clock_gate u_read_hold_gate (
+    .clk(clk),
+    .enable(reg_ack && busy && !dropped),
+    .scan_en(scan_en),
+    .gated_clk(read_hold_clk)
+  );
+
+  always_ff @(posedge read_hold_clk) begin
+    read_data <= reg_rdata;
   end
 
 endmodule

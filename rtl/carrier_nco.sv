@@ -3,6 +3,7 @@
 module carrier_nco (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        take,
   input  logic [31:0] carrier_rate,
   input  logic        phase_write,
@@ -18,34 +19,35 @@ module carrier_nco (
   // Register the rate next to the adder
   // The rate comes across the die from the register file. Registering it
   // here gives that wire a whole cycle, and a new rate takes effect one
-  // cycle later.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rate <= '0;
-    end else begin
-      rate <= carrier_rate;
-    end
-  end
+  // cycle later. The copy loads only when the two differ.
+  gated_register #(.WIDTH(32)) u_rate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(carrier_rate != rate),
+    .d(carrier_rate),
+    .q(rate)
+  );
 
   // Advance at the take, a write wins
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else if (phase_write) begin
-      phase <= phase_wdata;
-    end else if (take) begin
-      phase <= phase + rate;
-    end
-  end
+  gated_register #(.WIDTH(32)) u_phase (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(phase_write | take),
+    .d(phase_write ? phase_wdata : phase + rate),
+    .q(phase)
+  );
 
   // Copy at the epoch
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      epoch_phase <= '0;
-    end else if (epoch_strobe) begin
-      epoch_phase <= phase;
-    end
-  end
+  gated_register #(.WIDTH(32)) u_epoch_phase (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(epoch_strobe),
+    .d(phase),
+    .q(epoch_phase)
+  );
 
   assign replica_index = phase[31:29];
 

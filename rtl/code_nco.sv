@@ -3,6 +3,7 @@
 module code_nco (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        take,
   input  logic [31:0] code_rate,
   input  logic [13:0] code_length,
@@ -34,25 +35,27 @@ module code_nco (
   logic [12:0] early_next;
   logic [12:0] late_previous;
 
-  // Register the rate next to the adder
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rate <= '0;
-    end else begin
-      rate <= code_rate;
-    end
-  end
+  // Register the rate next to the adder, loading only a new rate
+  gated_register #(.WIDTH(32)) u_rate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(code_rate != rate),
+    .d(code_rate),
+    .q(rate)
+  );
 
   // Follow the code length for the fetch
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fetch_length <= 14'd8192;
-    end else begin
-      fetch_length <= code_length;
-    end
-  end
-
   assign length_changed = code_length != fetch_length;
+
+  gated_register #(.WIDTH(14), .RESET_VALUE(14'd8192)) u_fetch_length (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(length_changed),
+    .d(code_length),
+    .q(fetch_length)
+  );
 
   // Hold a written phase until its chips are in
   // A take in between still sees the old phase and chips, and the written
@@ -67,46 +70,48 @@ module code_nco (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_phase <= '0;
-    end else if (phase_write) begin
-      pending_phase <= phase_wdata;
-    end
-  end
+  gated_register #(.WIDTH(32)) u_pending_phase (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(phase_write),
+    .d(phase_wdata),
+    .q(pending_phase)
+  );
 
   // Take the length of the fetched chips
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      length <= 14'd8192;
-    end else if (fetch_done) begin
-      length <= fetch_length;
-    end
-  end
+  gated_register #(.WIDTH(14), .RESET_VALUE(14'd8192)) u_length (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(fetch_done),
+    .d(fetch_length),
+    .q(length)
+  );
 
   // Advance by the rate and wrap at the length
   assign advance = phase + rate;
   assign advance_wrapped = {2'b00, phase} + {2'b00, rate} - {1'b0, length, 19'd0};
   assign wrap = advance_wrapped >= 34'sd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else if (fetch_done && pending) begin
-      phase <= pending_phase;
-    end else if (take) begin
-      phase <= wrap ? advance_wrapped[31:0] : advance;
-    end
-  end
+  gated_register #(.WIDTH(32)) u_phase (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load((fetch_done & pending) | take),
+    .d((fetch_done && pending) ? pending_phase : (wrap ? advance_wrapped[31:0] : advance)),
+    .q(phase)
+  );
 
   // Copy at the epoch
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      epoch_phase <= '0;
-    end else if (epoch_strobe) begin
-      epoch_phase <= phase;
-    end
-  end
+  gated_register #(.WIDTH(32)) u_epoch_phase (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(epoch_strobe),
+    .d(phase),
+    .q(epoch_phase)
+  );
 
   // Fetch again after every change
   assign fetch_start = take | phase_write | length_changed;

@@ -3,6 +3,7 @@
 module code_reader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mbist_mode,
 
   input  logic        fetch_start,
@@ -64,12 +65,19 @@ module code_reader (
   assign chip_slot = (step == 4'd2) || (step == 4'd3) || (step == 4'd4);
 
   // Latch the chip numbers
-  always_ff @(posedge clk) begin
-    if (step == 4'd1) begin
-      early_number <= early_chip;
-      prompt_number <= prompt_chip;
-      late_number <= late_chip;
-    end
+  logic number_clk;
+
+  clock_gate u_number_gate (
+    .clk(clk),
+    .enable(step == 4'd1),
+    .scan_en(scan_en),
+    .gated_clk(number_clk)
+  );
+
+  always_ff @(posedge number_clk) begin
+    early_number <= early_chip;
+    prompt_number <= prompt_chip;
+    late_number <= late_chip;
   end
 
   // Choose the word to read
@@ -118,8 +126,17 @@ module code_reader (
     end
   end
 
-  // Capture the returned word
-  always_ff @(posedge clk) begin
+  // Capture the returned word when it changes
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(ram_rdata != word),
+    .scan_en(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     word <= ram_rdata;
   end
 

@@ -62,6 +62,7 @@ module correlator (
   carrier_nco u_carrier_nco (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .take(take),
     .carrier_rate(carrier_rate),
     .phase_write(carrier_phase_write),
@@ -75,6 +76,7 @@ module correlator (
   code_nco u_code_nco (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .take(take),
     .code_rate(code_rate),
     .code_length(code_length),
@@ -95,6 +97,7 @@ module correlator (
   code_reader u_code_reader (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .mbist_mode(mbist_mode),
     .fetch_start(fetch_start),
     .early_chip(early_chip),
@@ -123,6 +126,7 @@ module correlator (
   ) u_code_ram (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .mbist_mode(mbist_mode),
     .request(ram_request),

@@ -3,7 +3,8 @@
 module cov_pair (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic         scan_en,
+  input  logic         test_mode,
   input  logic        mbist_mode,
 
   input  logic        select,
@@ -70,6 +71,7 @@ module cov_pair (
   ) u_ram_a (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .mbist_mode(mbist_mode),
     .request(request_a),
@@ -92,6 +94,7 @@ module cov_pair (
   ) u_ram_b (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .mbist_mode(mbist_mode),
     .request(request_b),
@@ -115,9 +118,21 @@ module cov_pair (
     source <= {source[1:0], role};
   end
 
-  // Register the read data next to the channel
-  always_ff @(posedge clk) begin
-    read_data <= source[2] ? rdata_b : rdata_a;
+  // Register the read data next to the channel, loading only a change
+  logic [47:0] read_next;
+  logic        read_clk;
+
+  assign read_next = source[2] ? rdata_b : rdata_a;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_next != read_data),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= read_next;
   end
 
 endmodule

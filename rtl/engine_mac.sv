@@ -2,6 +2,7 @@
 
 module engine_mac (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               operand_valid,
   input  logic               partial_valid,
   input  logic               product_valid,
@@ -25,6 +26,7 @@ module engine_mac (
 
   engine_multiplier u_multiplier_rr (
     .clk(clk),
+    .scan_en(scan_en),
     .enable_partial(operand_valid),
     .enable_product(partial_valid),
     .a(a_real),
@@ -34,6 +36,7 @@ module engine_mac (
 
   engine_multiplier u_multiplier_ii (
     .clk(clk),
+    .scan_en(scan_en),
     .enable_partial(operand_valid),
     .enable_product(partial_valid),
     .a(a_imag),
@@ -43,6 +46,7 @@ module engine_mac (
 
   engine_multiplier u_multiplier_ri (
     .clk(clk),
+    .scan_en(scan_en),
     .enable_partial(operand_valid),
     .enable_product(partial_valid),
     .a(a_real),
@@ -52,6 +56,7 @@ module engine_mac (
 
   engine_multiplier u_multiplier_ir (
     .clk(clk),
+    .scan_en(scan_en),
     .enable_partial(operand_valid),
     .enable_product(partial_valid),
     .a(a_imag),
@@ -78,11 +83,18 @@ module engine_mac (
   assign base_imag = load ? bias_imag : acc_imag;
 
   // Accumulate, completing the negations with carries
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      acc_real <= base_real + term_rr + term_ii + 48'(negate[0]) + 48'(negate[1]);
-      acc_imag <= base_imag + term_ri + term_ir + 48'(negate[2]) + 48'(negate[3]);
-    end
+  logic acc_clk;
+
+  clock_gate u_acc_gate (
+    .clk(clk),
+    .enable(product_valid),
+    .scan_en(scan_en),
+    .gated_clk(acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    acc_real <= base_real + term_rr + term_ii + 48'(negate[0]) + 48'(negate[1]);
+    acc_imag <= base_imag + term_ri + term_ir + 48'(negate[2]) + 48'(negate[3]);
   end
 
 endmodule

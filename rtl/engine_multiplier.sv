@@ -2,6 +2,7 @@
 
 module engine_multiplier (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               enable_partial,
   input  logic               enable_product,
   input  logic signed [17:0] a,
@@ -19,18 +20,32 @@ module engine_multiplier (
   assign b_high = b[17:9];
 
   // Form the partial products
-  always_ff @(posedge clk) begin
-    if (enable_partial) begin
-      partial_low <= a * b_low;
-      partial_high <= a * b_high;
-    end
+  logic partial_clk;
+
+  clock_gate u_partial_gate (
+    .clk(clk),
+    .enable(enable_partial),
+    .scan_en(scan_en),
+    .gated_clk(partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_low <= a * b_low;
+    partial_high <= a * b_high;
   end
 
   // Add the halves
-  always_ff @(posedge clk) begin
-    if (enable_product) begin
-      product <= 36'(partial_low) + (36'(partial_high) <<< 9);
-    end
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk(clk),
+    .enable(enable_product),
+    .scan_en(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= 36'(partial_low) + (36'(partial_high) <<< 9);
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module engine_reciprocal (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [30:0] denominator,
   output logic        valid,
@@ -43,12 +44,21 @@ module engine_reciprocal (
   // Divide 2^39 by restoring division. The divisor is at least 2^22, so
   // the quotient bits above bit 17 are zero and the remainder starts from
   // the upper part of the dividend, 2^21.
-  always_ff @(posedge clk) begin
+  logic divide_clk;
+
+  clock_gate u_divide_gate (
+    .clk(clk),
+    .enable(start | busy),
+    .scan_en(scan_en),
+    .gated_clk(divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     if (start) begin
       remainder <= 31'h0020_0000;
       divisor <= denominator;
       quotient <= 18'd0;
-    end else if (busy) begin
+    end else begin
       remainder <= fits ? 31'(doubled - {1'b0, divisor}) : doubled[30:0];
       quotient <= {quotient[16:0], fits};
     end

@@ -3,6 +3,7 @@
 module engine_sequencer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         mbist_mode,
 
   input  logic         enable,
@@ -400,14 +401,6 @@ module engine_sequencer (
       copy_index <= 5'd0;
       ws_swap_request <= 1'b0;
       update_done <= 4'd0;
-      update_count <= 64'd0;
-      snap_cycle <= 128'd0;
-      swap_cycle <= 128'd0;
-      m_update <= 4'd0;
-      lambda_offset <= 24'd0;
-      p_init_update <= 24'd0;
-      w_start_update <= 32'd0;
-      w_start_tap_update <= 5'd0;
     end else begin
       snap_arm <= 1'b0;
       snap_read <= 1'b0;
@@ -422,16 +415,6 @@ module engine_sequencer (
         hold_flags[link] <= high_seen || diagonal_high;
       end
 
-      // Count the start of the shadow write and the end of the copy.
-      // Each link's field is written under a constant index, because the
-      // mutant check's netlist reader drops a slice written at a variable one.
-      for (int number = 0; number < 4; number++) begin
-        if (link == 2'(number) && ((shadow_written && shadow_count == 5'd0)
-                                   || (state == STATE_COPY && row == 5'd21))) begin
-          update_count[16 * number +: 16] <= update_count[16 * number +: 16] + 16'd1;
-        end
-      end
-
       // Abandon any update on a restart
       if (restart) begin
         state <= STATE_INIT_START;
@@ -444,11 +427,7 @@ module engine_sequencer (
           STATE_INIT_START: begin
             if (!mbist_mode) begin
               cov_role_reset <= 1'b1;
-              p_init_update <= p_init;
-              w_start_update <= w_start;
-              w_start_tap_update <= w_start_tap;
               hold_flags <= 4'd0;
-              update_count <= 64'd0;
               row <= 5'd0;
               column <= 5'd0;
               address <= 8'd0;
@@ -488,17 +467,12 @@ module engine_sequencer (
               link <= slot_link;
               snap_arm <= 1'b1;
               snap_link <= slot_link;
-              m_update <= m;
-              lambda_offset <= (24'd1 << 23) - (24'd1 << (5'd23 - 5'(m)));
               state <= STATE_SAMPLE;
             end
           end
 
           STATE_SAMPLE: begin
             if (sample_accept) begin
-              for (int number = 0; number < 4; number++) begin
-                if (link == 2'(number)) snap_cycle[32 * number +: 32] <= cycle;
-              end
               state <= STATE_SNAPSHOT;
             end
           end
@@ -600,9 +574,6 @@ module engine_sequencer (
           STATE_SWAP: begin
             if (ws_swap_done && ws_swap_request) begin
               ws_swap_request <= 1'b0;
-              for (int number = 0; number < 4; number++) begin
-                if (link == 2'(number)) swap_cycle[32 * number +: 32] <= cycle;
-              end
               update_done[link] <= 1'b1;
               row <= 5'd0;
               state <= STATE_COPY;
@@ -629,6 +600,75 @@ module engine_sequencer (
         endcase
       end
     end
+  end
+
+  // Banks that load in few cycles, each on a gated clock. Their load
+  // conditions repeat the state machine's, and a restart loads none of them.
+  logic start_load;
+  logic slot_load;
+  logic count_event;
+
+  assign start_load = !restart && state == STATE_INIT_START && !mbist_mode;
+  assign slot_load = !restart && state == STATE_IDLE && slot_start;
+  assign count_event = (shadow_written && shadow_count == 5'd0) || (state == STATE_COPY && row == 5'd21);
+
+  // Sample the start values
+  gated_register #(.WIDTH(61)) u_start_values (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(start_load),
+    .d({p_init, w_start, w_start_tap}),
+    .q({p_init_update, w_start_update, w_start_tap_update})
+  );
+
+  // Take the forgetting factor of the slot
+  gated_register #(.WIDTH(28)) u_slot_values (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(slot_load),
+    .d({m, (24'd1 << 23) - (24'd1 << (5'd23 - 5'(m)))}),
+    .q({m_update, lambda_offset})
+  );
+
+  // Keep each link's counts and cycle stamps
+  // Each link's field is written under a constant index, because the
+  // mutant check's netlist reader drops a slice written at a variable one.
+  for (genvar number = 0; number < 4; number++) begin : gen_link_stamps
+    logic selected;
+
+    assign selected = link == 2'(number);
+
+    // Count the start of the shadow write and the end of the copy
+    gated_register #(.WIDTH(16)) u_update_count (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .load(start_load || (selected && count_event)),
+      .d(start_load ? 16'd0 : update_count[16 * number +: 16] + 16'd1),
+      .q(update_count[16 * number +: 16])
+    );
+
+    // Stamp the snapshot sample
+    gated_register #(.WIDTH(32)) u_snap_cycle (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .load(!restart && state == STATE_SAMPLE && sample_accept && selected),
+      .d(cycle),
+      .q(snap_cycle[32 * number +: 32])
+    );
+
+    // Stamp the swap
+    gated_register #(.WIDTH(32)) u_swap_cycle (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .load(!restart && state == STATE_SWAP && ws_swap_done && ws_swap_request && selected),
+      .d(cycle),
+      .q(swap_cycle[32 * number +: 32])
+    );
   end
 
 endmodule

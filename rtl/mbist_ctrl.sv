@@ -3,6 +3,8 @@
 module mbist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        mbist_mode,
 
   output logic [3:0]  bist_request,
@@ -56,8 +58,27 @@ module mbist_ctrl (
   assign address = ((element == DOWN_R0_W1) || (element == DOWN_R1_W0)) ? ~step : step;
   assign pattern = {value ^ checkerboard, value};
 
+  // Gate the controller open in BIST and in test mode. Outside BIST it also
+  // opens while any register is away from its idle value, so that the
+  // return to idle stays as it was on the free clock.
+  logic idle;
+  logic buses_idle;
+  logic control_clk;
+
+  assign idle = (state == START) && (group == 2'd0) && !checkerboard && (element == UP_W0) && !second
+                && (step == 8'd0) && (drain_count == 3'd0) && !done && !fail;
+  assign buses_idle = (bist_request == 4'd0) && (bist_write == 4'd0) && (bist_check == 4'd0)
+                      && (bist_addr == 32'd0) && (bist_background == 8'd0);
+
+  clock_gate u_control_gate (
+    .clk(clk),
+    .enable(mbist_mode | test_mode | !idle | !buses_idle),
+    .scan_en(scan_en),
+    .gated_clk(control_clk)
+  );
+
   // Step through groups, backgrounds, elements and addresses
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= START;
       group <= 2'd0;
@@ -127,7 +148,7 @@ module mbist_ctrl (
   end
 
   // Drive the active group's buses
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_request <= 4'd0;
       bist_write <= 4'd0;

@@ -194,28 +194,51 @@ module regfile (
   end
 
   // Hold window requests until acknowledged
-  always_ff @(posedge clk) begin
-    if (request && code_area) begin
-      code_link <= addr[11:10];
-      code_write <= write;
-      code_addr <= addr[9:2];
-      code_wdata <= wdata;
-    end
-    if (request && weight_area) begin
-      weight_addr <= addr[8:3];
-      weight_high <= addr[2];
-    end
+  logic code_window_clk;
+  logic weight_window_clk;
+
+  clock_gate u_code_window_gate (
+    .clk(clk),
+    .enable(request && code_area),
+    .scan_en(scan_en),
+    .gated_clk(code_window_clk)
+  );
+
+  always_ff @(posedge code_window_clk) begin
+    code_link <= addr[11:10];
+    code_write <= write;
+    code_addr <= addr[9:2];
+    code_wdata <= wdata;
+  end
+
+  clock_gate u_weight_window_gate (
+    .clk(clk),
+    .enable(request && weight_area),
+    .scan_en(scan_en),
+    .gated_clk(weight_window_clk)
+  );
+
+  always_ff @(posedge weight_window_clk) begin
+    weight_addr <= addr[8:3];
+    weight_high <= addr[2];
   end
 
   // Latch read selection
-  always_ff @(posedge clk) begin
-    if (request) begin
-      read_global <= global_area && (addr[7:6] == 2'd0);
-      read_link <= link_area;
-      read_global_index <= addr[5:2];
-      read_link_number <= link;
-      read_link_index <= addr[6:2];
-    end
+  logic read_select_clk;
+
+  clock_gate u_read_select_gate (
+    .clk(clk),
+    .enable(request),
+    .scan_en(scan_en),
+    .gated_clk(read_select_clk)
+  );
+
+  always_ff @(posedge read_select_clk) begin
+    read_global <= global_area && (addr[7:6] == 2'd0);
+    read_link <= link_area;
+    read_global_index <= addr[5:2];
+    read_link_number <= link;
+    read_link_index <= addr[6:2];
   end
 
   // Load control register
@@ -375,10 +398,17 @@ module regfile (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (register_write && link_area) begin
-      phase_wdata <= wdata;
-    end
+  logic phase_data_clk;
+
+  clock_gate u_phase_data_gate (
+    .clk(clk),
+    .enable(register_write && link_area),
+    .scan_en(scan_en),
+    .gated_clk(phase_data_clk)
+  );
+
+  always_ff @(posedge phase_data_clk) begin
+    phase_wdata <= wdata;
   end
 
   // Build global read table

@@ -5,6 +5,7 @@ module sample_in #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         mbist_mode,
   input  logic         sample_valid,
   input  logic [111:0] sample_data,
@@ -47,10 +48,21 @@ module sample_in #(
   end
 
   // Input register
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      sample_word <= sample_data;
-    end
+  // The gate's enable is the port decode itself, so the gate is placed at
+  // the west edge beside the register and the path is timed under the
+  // sample port's input budget. A registered enable would move the take a
+  // cycle later.
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(accept),
+    .scan_en(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    sample_word <= sample_data;
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module snapshot (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         test_mode,
   input  logic         mbist_mode,
 
@@ -111,11 +112,20 @@ module snapshot (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(tap_slot | reference_slot),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (tap_slot) begin
       write_addr <= word;
       write_data <= tap_word;
-    end else if (reference_slot) begin
+    end else begin
       write_addr <= 3'd6;
       write_data <= {30'd0, link_q, reference[32 * link_q +: 32]};
     end
@@ -159,6 +169,7 @@ module snapshot (
   ) u_ram_a (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .mbist_mode(mbist_mode),
     .request(request_a),
@@ -181,6 +192,7 @@ module snapshot (
   ) u_ram_b (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .mbist_mode(mbist_mode),
     .request(request_b),
@@ -204,9 +216,21 @@ module snapshot (
     source <= {source[1:0], bank};
   end
 
-  // Register the read data for the engine
-  always_ff @(posedge clk) begin
-    read_data <= source[2] ? rdata_b : rdata_a;
+  // Register the read data for the engine, loading only a change
+  logic [63:0] read_next;
+  logic        read_clk;
+
+  assign read_next = source[2] ? rdata_b : rdata_a;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_next != read_data),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= read_next;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module sram_1p #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 test_mode,
   input  logic                 mbist_mode,
 
@@ -27,21 +28,35 @@ module sram_1p #(
 
   // Input registers next to the macro. They have no reset, so that an
   // asynchronous core reset never moves a RAM input inside its hold window.
+  // The request and write strobes stay on the free clock, so that they clear
+  // in the cycle after a request. Address, data and mask load only with a
+  // request.
   logic                 request_q;
   logic                 write_q;
   logic [ADDR_BITS-1:0] addr_q;
   logic [WIDTH-1:0]     wdata_q;
   logic [WIDTH-1:0]     wmask_q;
+  logic                 input_clk;
 
   always_ff @(posedge clk) begin
     request_q <= request;
     write_q <= write;
+  end
+
+  clock_gate u_input_gate (
+    .clk(clk),
+    .enable(request),
+    .scan_en(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     addr_q <= addr;
     wdata_q <= wdata;
   end
 
   if (USE_MASK) begin : gen_mask
-    always_ff @(posedge clk) begin
+    always_ff @(posedge input_clk) begin
       wmask_q <= wmask;
     end
   end else begin : gen_no_mask
@@ -61,9 +76,23 @@ module sram_1p #(
     assign bist_in_range = 1'b1;
   end
 
+  // Gate the BIST bank open in BIST and in test mode, so that scan capture
+  // still observes it
+  logic bist_clk;
+
+  clock_gate u_bist_gate (
+    .clk(clk),
+    .enable(mbist_mode | test_mode),
+    .scan_en(scan_en),
+    .gated_clk(bist_clk)
+  );
+
   always_ff @(posedge clk) begin
     bist_request_q <= bist_request & bist_in_range;
     bist_write_q <= bist_write;
+  end
+
+  always_ff @(posedge bist_clk) begin
     bist_addr_q <= bist_addr[ADDR_BITS-1:0];
     bist_background_q <= bist_background;
   end
@@ -146,8 +175,23 @@ module sram_1p #(
 
   assign bypass_data = wdata_q ^ wmask_q ^ bypass_fold;
 
-  // Capture read data at the pins
+  // Capture read data at the pins in the cycle after an access, and every
+  // cycle in test mode. The macro's output changes only at an access.
+  logic access_q;
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    access_q <= request_q | bist_request_q;
+  end
+
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(access_q | test_mode),
+    .scan_en(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     rdata <= test_mode ? bypass_data : ram_dout;
   end
 
@@ -159,10 +203,21 @@ module sram_1p #(
   logic [1:0] expect_stage3;
   logic       mismatch;
 
-  always_ff @(posedge clk) begin
-    check_stage1 <= bist_check & bist_in_range;
-    check_stage2 <= check_stage1;
-    check_stage3 <= check_stage2;
+  // The check stages take the core reset, because their gate stays closed
+  // in func mode and MBIST_STATUS must read 0 from any start state
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_stage1 <= 1'b0;
+      check_stage2 <= 1'b0;
+      check_stage3 <= 1'b0;
+    end else begin
+      check_stage1 <= bist_check & bist_in_range;
+      check_stage2 <= check_stage1;
+      check_stage3 <= check_stage2;
+    end
+  end
+
+  always_ff @(posedge bist_clk) begin
     expect_stage2 <= bist_background_q;
     expect_stage3 <= expect_stage2;
   end
@@ -176,7 +231,9 @@ module sram_1p #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Fail only in BIST, since the check stages hold their last value once
+  // the BIST gate closes
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else if (check_stage3 && mismatch) begin

@@ -67,6 +67,7 @@ module stap #(
   ) u_sample_in (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .mbist_mode(mbist_mode),
     .sample_valid(sample_valid),
     .sample_data(sample_data),
@@ -172,6 +173,7 @@ module stap #(
   weight_store u_weight_store (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .mbist_mode(mbist_mode),
     .sample_accept(sample_accept),
@@ -312,6 +314,7 @@ module stap #(
   snapshot u_snapshot (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .mbist_mode(mbist_mode),
     .sample_accept(sample_accept),
@@ -387,7 +390,8 @@ module stap #(
   // Each pair is written in place over shared buses, so the four instances
   // are named for the floorplan rather than generated.
   cov_pair u_cov_pair0 (
-    .clk(core_clk), .rst_n(core_reset_n), .test_mode(test_mode), .mbist_mode(mbist_mode),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .test_mode(test_mode),
+    .mbist_mode(mbist_mode),
     .select(cov_link == 2'd0), .read(cov_read), .read_addr(cov_read_addr),
     .write(cov_write), .write_all(cov_write_all), .write_addr(cov_write_addr),
     .write_data(cov_write_data), .swap(cov_swap), .role_reset(cov_role_reset),
@@ -398,7 +402,8 @@ module stap #(
   );
 
   cov_pair u_cov_pair1 (
-    .clk(core_clk), .rst_n(core_reset_n), .test_mode(test_mode), .mbist_mode(mbist_mode),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .test_mode(test_mode),
+    .mbist_mode(mbist_mode),
     .select(cov_link == 2'd1), .read(cov_read), .read_addr(cov_read_addr),
     .write(cov_write), .write_all(cov_write_all), .write_addr(cov_write_addr),
     .write_data(cov_write_data), .swap(cov_swap), .role_reset(cov_role_reset),
@@ -409,7 +414,8 @@ module stap #(
   );
 
   cov_pair u_cov_pair2 (
-    .clk(core_clk), .rst_n(core_reset_n), .test_mode(test_mode), .mbist_mode(mbist_mode),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .test_mode(test_mode),
+    .mbist_mode(mbist_mode),
     .select(cov_link == 2'd2), .read(cov_read), .read_addr(cov_read_addr),
     .write(cov_write), .write_all(cov_write_all), .write_addr(cov_write_addr),
     .write_data(cov_write_data), .swap(cov_swap), .role_reset(cov_role_reset),
@@ -420,7 +426,8 @@ module stap #(
   );
 
   cov_pair u_cov_pair3 (
-    .clk(core_clk), .rst_n(core_reset_n), .test_mode(test_mode), .mbist_mode(mbist_mode),
+    .clk(core_clk), .rst_n(core_reset_n), .scan_en(scan_en), .test_mode(test_mode),
+    .mbist_mode(mbist_mode),
     .select(cov_link == 2'd3), .read(cov_read), .read_addr(cov_read_addr),
     .write(cov_write), .write_all(cov_write_all), .write_addr(cov_write_addr),
     .write_data(cov_write_data), .swap(cov_swap), .role_reset(cov_role_reset),
@@ -434,6 +441,8 @@ module stap #(
   mbist_ctrl u_mbist_ctrl (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .mbist_mode(mbist_mode),
     .bist_request(bist_request),
     .bist_write(bist_write),
@@ -518,6 +527,7 @@ module stap #(
     .fabric_rst_n(fabric_reset_n),
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),

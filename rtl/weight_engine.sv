@@ -115,6 +115,7 @@ module weight_engine (
   engine_sequencer u_sequencer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .mbist_mode(mbist_mode),
     .enable(enable),
     .adapt(adapt),
@@ -228,8 +229,20 @@ module weight_engine (
   // Register P at the engine
   logic [47:0] entry;
 
-  always_ff @(posedge clk) begin
-    entry <= cov_read_data[48 * cov_link +: 48];
+  logic [47:0] entry_next;
+  logic        entry_clk;
+
+  assign entry_next = cov_read_data[48 * cov_link +: 48];
+
+  clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(entry_next != entry),
+    .scan_en(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry <= entry_next;
   end
 
   // Vector banks
@@ -326,10 +339,17 @@ module weight_engine (
   logic [31:0] d_value;
   logic [35:0] e_value;
 
-  always_ff @(posedge clk) begin
-    if (d_write) begin
-      d_value <= snap_read_data[31:0];
-    end
+  logic d_value_clk;
+
+  clock_gate u_d_value_gate (
+    .clk(clk),
+    .enable(d_write),
+    .scan_en(scan_en),
+    .gated_clk(d_value_clk)
+  );
+
+  always_ff @(posedge d_value_clk) begin
+    d_value <= snap_read_data[31:0];
   end
 
   // Round P to the multiplier width, conjugated below the diagonal
@@ -354,47 +374,54 @@ module weight_engine (
   logic [17:0] b_imag;
   logic [16:0] reciprocal;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[5]) begin
-      case (stage[5].kind)
-        KIND_U: begin
-          a_real <= p_real[17:0];
-          a_imag <= p_imag[17:0];
-          b_real <= 18'($signed(x_value[7:0]));
-          b_imag <= 18'($signed(x_value[15:8]));
-        end
-        KIND_ALPHA: begin
-          a_real <= u_value[17:0];
-          a_imag <= u_value[35:18];
-          b_real <= 18'($signed(x_value[7:0]));
-          b_imag <= 18'($signed(x_value[15:8]));
-        end
-        KIND_E: begin
-          a_real <= 18'($signed(w_value[15:0]));
-          a_imag <= 18'($signed(w_value[31:16]));
-          b_real <= 18'($signed(x_value[7:0]));
-          b_imag <= 18'($signed(x_value[15:8]));
-        end
-        KIND_K: begin
-          a_real <= u_value[17:0];
-          a_imag <= u_value[35:18];
-          b_real <= {1'b0, reciprocal};
-          b_imag <= 18'd0;
-        end
-        KIND_P: begin
-          a_real <= u_value[17:0];
-          a_imag <= u_value[35:18];
-          b_real <= k_value[17:0];
-          b_imag <= k_value[35:18];
-        end
-        default: begin
-          a_real <= e_value[17:0];
-          a_imag <= e_value[35:18];
-          b_real <= k_value[17:0];
-          b_imag <= k_value[35:18];
-        end
-      endcase
-    end
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(stage_valid[5]),
+    .scan_en(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    case (stage[5].kind)
+      KIND_U: begin
+        a_real <= p_real[17:0];
+        a_imag <= p_imag[17:0];
+        b_real <= 18'($signed(x_value[7:0]));
+        b_imag <= 18'($signed(x_value[15:8]));
+      end
+      KIND_ALPHA: begin
+        a_real <= u_value[17:0];
+        a_imag <= u_value[35:18];
+        b_real <= 18'($signed(x_value[7:0]));
+        b_imag <= 18'($signed(x_value[15:8]));
+      end
+      KIND_E: begin
+        a_real <= 18'($signed(w_value[15:0]));
+        a_imag <= 18'($signed(w_value[31:16]));
+        b_real <= 18'($signed(x_value[7:0]));
+        b_imag <= 18'($signed(x_value[15:8]));
+      end
+      KIND_K: begin
+        a_real <= u_value[17:0];
+        a_imag <= u_value[35:18];
+        b_real <= {1'b0, reciprocal};
+        b_imag <= 18'd0;
+      end
+      KIND_P: begin
+        a_real <= u_value[17:0];
+        a_imag <= u_value[35:18];
+        b_real <= k_value[17:0];
+        b_imag <= k_value[35:18];
+      end
+      default: begin
+        a_real <= e_value[17:0];
+        a_imag <= e_value[35:18];
+        b_real <= k_value[17:0];
+        b_imag <= k_value[35:18];
+      end
+    endcase
   end
 
   // Choose the bias and the signs of the products. The first product of a
@@ -446,6 +473,7 @@ module weight_engine (
 
   engine_mac u_mac (
     .clk(clk),
+    .scan_en(scan_en),
     .operand_valid(stage_valid[6]),
     .partial_valid(stage_valid[7]),
     .product_valid(stage_valid[8]),
@@ -507,10 +535,17 @@ module weight_engine (
   assign u_bank_write = u_done;
   assign k_bank_write = k_done;
 
-  always_ff @(posedge clk) begin
-    if (e_done) begin
-      e_value <= vector_result;
-    end
+  logic e_value_clk;
+
+  clock_gate u_e_value_gate (
+    .clk(clk),
+    .enable(e_done),
+    .scan_en(scan_en),
+    .gated_clk(e_value_clk)
+  );
+
+  always_ff @(posedge e_value_clk) begin
+    e_value <= vector_result;
   end
 
   // Clamp the denominator and start the reciprocal
@@ -523,6 +558,7 @@ module weight_engine (
   engine_reciprocal u_reciprocal (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(alpha_done),
     .denominator(denominator),
     .valid(reciprocal_valid),
@@ -537,10 +573,17 @@ module weight_engine (
   logic [16:0] w_new_imag;
   logic        w_over;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[8] && stage[8].kind == KIND_W) begin
-      w_operand <= w_value;
-    end
+  logic w_operand_clk;
+
+  clock_gate u_w_operand_gate (
+    .clk(clk),
+    .enable(stage_valid[8] && stage[8].kind == KIND_W),
+    .scan_en(scan_en),
+    .gated_clk(w_operand_clk)
+  );
+
+  always_ff @(posedge w_operand_clk) begin
+    w_operand <= w_value;
   end
 
   assign w_sum_real = 20'($signed(w_operand[15:0])) + acc_real[37:18];

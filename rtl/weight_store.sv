@@ -3,7 +3,8 @@
 module weight_store (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic         scan_en,
+  input  logic         test_mode,
   input  logic        mbist_mode,
   input  logic        sample_accept,
 
@@ -105,6 +106,7 @@ module weight_store (
   ) u_ram_a (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .mbist_mode(mbist_mode),
     .request(a_request),
@@ -128,6 +130,7 @@ module weight_store (
   ) u_ram_b (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .mbist_mode(mbist_mode),
     .request(b_request),
@@ -168,19 +171,33 @@ module weight_store (
   end
 
   // Register the weight next to the RAMs
-  always_ff @(posedge clk) begin
-    if (lane_pending[2]) begin
-      lane_word <= lane_from_b[2] ? b_rdata : a_rdata;
-    end
+  logic lane_word_clk;
+
+  clock_gate u_lane_word_gate (
+    .clk(clk),
+    .enable(lane_pending[2]),
+    .scan_en(scan_en),
+    .gated_clk(lane_word_clk)
+  );
+
+  always_ff @(posedge lane_word_clk) begin
+    lane_word <= lane_from_b[2] ? b_rdata : a_rdata;
   end
 
   // Return shadow reads to the engine or to firmware
   logic [63:0] shadow_word;
 
-  always_ff @(posedge clk) begin
-    if (shadow_pending[2]) begin
-      shadow_word <= shadow_from_b[2] ? b_rdata : a_rdata;
-    end
+  logic shadow_word_clk;
+
+  clock_gate u_shadow_word_gate (
+    .clk(clk),
+    .enable(shadow_pending[2]),
+    .scan_en(scan_en),
+    .gated_clk(shadow_word_clk)
+  );
+
+  always_ff @(posedge shadow_word_clk) begin
+    shadow_word <= shadow_from_b[2] ? b_rdata : a_rdata;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -155,3 +155,9 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]"]
 reason = "only word transfers are legal, and a sequential transfer is handled as a non-sequential one"
+
+# Release 1.3 draws at most 15% less than release 1.2's 87.4 mW at the
+# sustained workload
+[[goal]]
+figure = "power_mw"
+max = 74.3

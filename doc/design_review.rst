@@ -244,6 +244,9 @@ Release 1.2 adds the overrun interrupt (bit 8 of ``IRQ_STATUS`` and
 routed layout. The change was reviewed before the ECO plan was made, and
 each finding below is fixed in the plan. The RTL and bench changes are
 patches that ``make eco-src`` applies to a copy of the frozen sources.
+Release 1.3 no longer uses the ECO, so this section is the record of
+release 1.2, and the make targets and scripts it names exist only in release
+1.2's sources.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +338,73 @@ patches that ``make eco-src`` applies to a copy of the frozen sources.
        the probe can still raise ``irq`` until the enables are restored,
        and the interface says so.
      - ``+test=overrun_irq`` (the revision probe on the patched RTL)
+
+Power recovery
+--------------
+
+Release 1.3 carries the overrun interrupt as ordinary RTL in a new layout
+and lowers the power by clock gating in the RTL (specification, Power). Each
+finding below is fixed in the RTL or the constraints of release 1.3. The
+figures of the runs that cover them are in the run records *Power recovery*
+and *Release 1.3*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PWR-1
+     - The first estimate of the saving counted every register as clocked
+       in every cycle. About 5,400 registers already stood behind clock
+       gates in release 1.2, so the register clock power left to recover
+       was smaller than estimated.
+     - serious
+     - The saving is estimated bank by bank from release 1.2's power per
+       instance, counting only the registers on the free clock, before the
+       RTL is changed.
+     - The estimates made before the RTL changed (run record *Power
+       breakdown of release 1.2*, section Estimates for release 1.3);
+       sign-off's goal of at most 74.3 mW on ``power_mw``
+   * - PWR-2
+     - ``check_stage1`` to ``check_stage3`` had no reset. Gated on
+       ``mbist_mode`` alone they never load in ``func`` mode, so a start
+       with ``check_stage3`` at 1 would set ``bist_fail``, and
+       ``MBIST_STATUS[31:16]`` would read nonzero after the core reset.
+       RTL simulation hides this. Gated on ``mbist_mode`` alone, the BIST
+       input registers and ``mbist_ctrl`` also never capture in scan.
+     - serious
+     - The BIST and compare banks open on ``mbist_mode | test_mode``, and
+       the compare stages and ``bist_fail`` take the core reset.
+     - ``make check-reset-x``, a netlist run that starts with all ones in
+       the BIST compare registers, in which ``MBIST_STATUS`` must read 0
+       after the core reset, and its bad case; ``make check-scan`` on
+       every chain
+   * - PWR-3
+     - A wrapper that loads ``request_q`` with ``addr_q`` through the gate
+       opened by ``request`` leaves ``A_MEN`` high once the gate closes.
+       The macro then repeats its last access in every cycle until the
+       next one, up to about 4,000 cycles on a covariance RAM, and RAM
+       power rises towards 110 mW with nothing visible at the ports. The
+       same fault in ``engine_restart`` holds ``init_done`` at 0.
+     - serious
+     - Strobes that clear themselves stay on the free clock, and only the
+       address, data and mask registers are gated.
+     - ``make check-activity``, whose probe counts the accesses at each
+       macro's ``A_MEN`` against the access schedule, and its bad case
+       that moves ``request_q`` behind the gate; sign-off's power figure
+   * - PWR-4
+     - The sample register's gate takes its enable from the port decode
+       of ``sample_valid``, which has a 2.8 ns input delay. A registered
+       enable would move the take to edge 51 and break the latency of 50
+       cycles that the bench holds. About 3 ns remain for one gate and its
+       wire.
+     - minor
+     - The gate is placed at the west edge beside the register, and the
+       path is timed under the port budget, with the exception written in
+       the constraints notes.
+     - sign-off's slack check in every mode and corner; the latency
+       figure of the ``workload`` run ("FIGURE latency_cycles 50")

@@ -3,8 +3,11 @@ STAP receiver interface
 
 This is what you see at the ports and registers of ``stap``. The function
 behind them and the number formats are in the *STAP receiver specification*.
-It covers releases 1.1 and 1.2, which differ only in the overrun interrupt
-that release 1.2 adds (bit 8 of ``IRQ_STATUS`` and ``IRQ_ENABLE``).
+It describes release 1.3. Release 1.2 added the overrun interrupt (bit 8 of
+``IRQ_STATUS`` and ``IRQ_ENABLE``) to release 1.1, and release 1.3 is a new
+layout of release 1.2's function with lower power. Releases 1.2 and 1.3 have
+the same ports, registers and behaviour at the ports, so firmware written
+for release 1.2 runs unchanged on release 1.3.
 
 Ports
 -----
@@ -88,19 +91,20 @@ Offset  Name                Type  Reset        Fields
 0x010   ``P_INIT``          RW    0x00400000   23..0 diagonal of P at initialization
 0x014   ``W_START``         RW    0x00004000   15..0 I, 31..16 Q of the start weight
 0x018   ``W_START_TAP``     RW    0            4..0 tap that gets ``W_START``
-0x01C   ``IRQ_STATUS``      RW1C  0            3..0 dump ready (link l), 7..4 update done (link l), 8 overrun (release 1.2)
+0x01C   ``IRQ_STATUS``      RW1C  0            3..0 dump ready (link l), 7..4 update done (link l), 8 overrun
 0x020   ``IRQ_ENABLE``      RW    0            as ``IRQ_STATUS``
 0x024   ``CYCLE``           RO    0            free-running core cycle counter
 0x028   ``MBIST_STATUS``    RO    0            0 done, 1 fail, 31..16 fail for RAM 0 to 15
 ======  ==================  ====  ===========  ==============================================
 
-Bit 8 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` is added in release 1.2.
-Release 1.1 reads it as 0 and ignores writes to it. ``IRQ_STATUS`` bit 8 is
-set in the cycle of every dropped sample, by the event that sets
-``STATUS.overrun`` and counts ``OVERRUN_COUNT``, and it is still set once the
-count has saturated. Writing 1 clears it. ``STATUS.overrun`` and
-``OVERRUN_COUNT`` work as in release 1.1, and a clear of one overrun bit
-leaves the other unchanged. The core reset clears both new bits.
+Bit 8 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` is the overrun interrupt of
+releases 1.2 and 1.3. Release 1.1 reads it as 0 and ignores writes to it.
+``IRQ_STATUS`` bit 8 is set in the cycle of every dropped sample, by the
+event that sets ``STATUS.overrun`` and counts ``OVERRUN_COUNT``, and it is
+still set once the count has saturated. Writing 1 clears it.
+``STATUS.overrun`` and ``OVERRUN_COUNT`` work as in release 1.1, and a clear
+of one overrun bit leaves the other unchanged. The core reset clears both
+bits.
 
 Link registers
 ~~~~~~~~~~~~~~
@@ -146,24 +150,84 @@ shadow RAM is at ``0x2000 + 8w`` (bits 31..0) and ``0x2000 + 8w + 4`` (bits
 Interrupt
 ---------
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, in
-release 1.2 bit 8 included. The level is formed in the core domain, passes a
-two-stage synchronizer and a register on ``fabric_clk``, and so follows a
-change by two to three ``fabric_clk`` cycles.
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. The
+level passes four registers on its way to the port: the ``IRQ_STATUS`` bit
+and a level register on ``core_clk``, then a two-stage synchronizer and the
+output register on ``fabric_clk``. Each event sets its bit one core edge
+after the edge of the event, because the event is first registered as a
+one-cycle pulse:
+
+================  ============================================  ====================
+Bit               Event and its edge                            Bit sets at
+================  ============================================  ====================
+3..0 dump ready   take at edge 50 at which the link's code      edge 51
+                  wraps
+7..4 update done  swap, at edge 1 of the first sample that      edge 2
+                  uses the link's new weights
+8 overrun         dropped sample, at its edge 0                 edge 1
+================  ============================================  ====================
+
+A firmware write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` changes the register at
+edge 5 of the write (section Phase writes of the *STAP receiver
+specification* counts these edges).
+
+Counted from the core edge at which the bit changes, the level register
+follows one core period (6.944 ns) later. The first synchronizer stage
+samples the level at the next ``fabric_clk`` edge, which comes more than 0
+and at most one fabric period (20.833 ns) later, depending on the phase of
+the two clocks, and ``irq`` changes two fabric edges after that. A
+``fabric_clk`` edge inside the first stage's setup and hold window can miss
+the change, and the next edge, one fabric period later, takes it. The delay
+is the same for every bit, for a set and for a clear, and for a change of
+``IRQ_ENABLE``:
+
+====================================  ===============  ===============  ================
+Counted from                          Least            Most             Most, first
+                                                                        stage misses
+====================================  ===============  ===============  ================
+the core edge at which the bit or     48.6 ns          69.4 ns          90.3 ns
+its enable changes                    (2.33 cycles)    (3.33 cycles)    (4.33 cycles)
+the core edge of the event            55.6 ns          76.4 ns          97.2 ns
+                                      (2.67 cycles)    (3.67 cycles)    (4.67 cycles)
+====================================  ===============  ===============  ================
+
+The cycles are ``fabric_clk`` cycles. The least delay is two fabric periods
+and one core period (41.7 + 6.9 ns), and each further column adds one fabric
+period. Simulation has no setup window, so a bench sees at most the middle
+column. The ``overrun_irq`` bench run measures the delay from ``IRQ_STATUS``
+bit 8 at several phases of the clocks and prints the range it saw ("irq
+delay: ... fabric cycles after IRQ_STATUS bit 8 sets"). It checks 2 to 3
+fabric cycles from the level register, which is the same range one core
+period later.
+
+After you clear a bit or change ``IRQ_ENABLE``, ``irq`` has followed before
+the response of your write ends. The acknowledgement of the write leaves
+the core one core edge after the level register changes and crosses three
+``fabric_clk`` stages and the slave's state register, one stage more than
+the level. An interrupt handler that clears its bits therefore finds ``irq``
+low when the write completes, unless another enabled bit is set. This
+follows from the stages, and no bench run checks it.
 
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ID`` is the same in both releases. To find out whether the block has the
-overrun interrupt, probe bit 8 of ``IRQ_ENABLE``:
+``ID`` reads 0x53544150 in releases 1.1, 1.2 and 1.3, and the block has no
+revision field. Probe bit 8 of ``IRQ_ENABLE`` to find out whether the block
+has the overrun interrupt:
 
 1. Write 0x100 to ``IRQ_STATUS``, which clears bit 8 alone.
 2. Write your current enables to ``IRQ_ENABLE`` with bit 8 set.
-3. Read ``IRQ_ENABLE``. Bit 8 reads 1 on release 1.2 and 0 on release 1.1.
+3. Read ``IRQ_ENABLE``. Bit 8 reads 1 on releases 1.2 and 1.3 and 0 on
+   release 1.1.
 4. Write your enables back to ``IRQ_ENABLE``.
 
+The probe does not tell release 1.2 from release 1.3, because their register
+maps and reset values are the same, and nothing that firmware reads
+differs between them.
+
 The probe changes none of bits 7..0, and bit 8 of ``IRQ_STATUS`` is clear
-when its enable is set, so the probe raises no interrupt of its own. A sample dropped between steps 1 and 4 sets bit 8 again and raises
+when its enable is set, so the probe raises no interrupt of its own. A
+sample dropped between steps 1 and 4 sets bit 8 again and raises
 ``irq`` until step 4. Run the probe before the sample stream starts, or
 with ``irq`` masked in your interrupt controller, and clear ``IRQ_STATUS``
 bit 8 before you enable it for use.
@@ -263,7 +327,7 @@ or update in the cycle that you     your clear always sets it again.            
 clear it
 ``IRQ_STATUS`` bit 8 set by a       The bit stays set, as ``STATUS.overrun`` does.     ``overrun_irq``, "drop meets an IRQ_STATUS
 dropped sample in the cycle that                                                       clear"
-you clear it (release 1.2)
+you clear it
 A sample during a core reset        Ignored. The first sample after the reset is       ``overrun``, "samples during a core
                                     accepted.                                          reset"
 A sample during the start-up        Accepted into the tap line, and its beam outputs   ``meetings``, "sample meets the

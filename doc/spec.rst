@@ -12,15 +12,17 @@ inverse covariance and weights in turn, so every link gets new weights every
 4,608 cycles. Firmware reaches the block through a 32-bit AHB-Lite slave on an
 asynchronous 48 MHz fabric clock.
 
-This document is the plan of the block: function, number formats, schedules,
-clocks, resets, modes, floorplan, power grid and timing budgets. The ports and
-registers are given in the *STAP receiver interface*. The reference model in
-``model/stap_model.py`` implements every formula given here bit for bit.
+The ports and registers are given in the *STAP receiver interface*. The
+reference model in ``model/stap_model.py`` implements every formula given
+here bit for bit.
 
-The text covers releases 1.1 and 1.2. Release 1.2 adds an overrun interrupt,
-bit 8 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, as a metal-only change of release
-1.1's layout, and the places where it differs are marked. Everything else is
-the same in both releases.
+This text describes release 1.3. Release 1.2 added an overrun interrupt (bit
+8 of ``IRQ_STATUS`` and ``IRQ_ENABLE``) to release 1.1 as a metal-only change
+of release 1.1's layout. Release 1.3 has the same function as release 1.2,
+with the interrupt written as ordinary RTL, in a new layout. It gates the
+clocks of registers that load in few cycles to lower the power (section
+Power). Where a reader of release 1.1 or 1.2 needs a difference, the text
+names the release.
 
 Block parameters
 ----------------
@@ -105,9 +107,10 @@ A sample is accepted when ``sample_valid`` is high and at least one sample
 period (48 cycles) has passed since the last accepted sample, counting edge to
 edge. A sample that comes earlier is dropped: it does not enter the tap line,
 ``OVERRUN_COUNT`` increments (saturating at 65,535) and the sticky ``overrun``
-bit of ``STATUS`` is set. In release 1.2 the same event also sets bit 8 of
-``IRQ_STATUS``, the overrun interrupt (section Interrupt of the *STAP
-receiver interface*). The first sample after a core reset is always
+bit of ``STATUS`` is set. The same event also sets bit 8 of
+``IRQ_STATUS``, the overrun interrupt, which release 1.1 does not have
+(section Interrupt of the *STAP receiver interface*). A dropped sample does
+not load the input register. The first sample after a core reset is always
 accepted.
 
 Beamformer
@@ -412,6 +415,16 @@ the RAM's hold window is met. A core reset therefore leaves the contents of
 every RAM intact. ``A_DLY`` is tied high. In ``test_mode`` every ``A_MEN`` is
 held low.
 
+Since release 1.3 the address, data and mask registers load only at a request,
+through a clock gate opened by the request. The request and write strobes
+(``request_q`` and ``write_q``, and their BIST twins) stay on the free clock,
+because they must clear in the cycle after the request. A strobe behind the
+gate would hold ``A_MEN`` high, and the macro would repeat its last access in
+every cycle until the next request. The capture register loads only in the
+cycle after an access of either port, and in every cycle in ``test_mode``.
+The macro's output changes only at an access, so the captured data is the
+same as with a capture in every cycle.
+
 Access schedule
 ~~~~~~~~~~~~~~~
 
@@ -547,6 +560,79 @@ least 4 ``fabric_clk`` periods (83.3 ns). ``fabric_rst_n`` must be low for at
 least 4 ``core_clk`` periods (27.8 ns). Both cover their own domain's
 release, which needs only the asynchronous assertion.
 
+Power
+-----
+
+Release 1.3 must draw at most 74.3 mW at the sustained workload, 15% below
+release 1.2's 87.4 mW, and in memory BIST at most 1.25 times the workload's
+power. Both are sign-off's power figure at the typical corner, and every
+other target of the requirements is held. Release 1.2's power is split by
+unit and register bank in the run record *Power breakdown of release 1.2*,
+and release 1.3's figures are in the run records *Power recovery* and
+*Release 1.3*.
+
+The saving comes from clock gating in the RTL. Every gate is the
+``clock_gate`` wrapper around ``sg13g2_slgcp_1``, whose enable comes from
+the RTL and whose ``SCE`` pin on ``scan_en`` forces it open in shift. The
+gating must change no event at the ports, no register value that the
+function uses and no RAM access against release 1.2. These banks are
+gated:
+
+=========================================================  ==============================================
+Bank                                                       Gate open
+=========================================================  ==============================================
+RAM wrappers' address, data and mask                       at a request
+RAM wrappers' read capture                                 in the cycle after an access, and in
+                                                           ``test_mode``
+RAM wrappers' BIST and compare banks                       ``mbist_mode | test_mode``
+``mbist_ctrl``                                             ``mbist_mode | test_mode``, and until its
+                                                           registers are back at their idle values
+NCOs' rate, phase and length banks                         copies when they differ from their source,
+                                                           phases at a take, a write or an epoch
+code reader's chip number and word                         at a fetch step, and when the word read differs
+weight store's lane and shadow words                       when a read returns
+sequencer's cycle stamps, counts and start values          at a load
+snapshot's write and read registers                        at a write slot, and when the word read differs
+sample register                                            at an accepted sample, from the port decode
+covariance pairs' read registers                           when the word read differs
+register file's code, weight and read windows, phase data  at a request to the window
+bridge's core-side transfer and read data registers        at a new transfer and at its acknowledgement
+engine's operands, multipliers, accumulators and           at a load, and while the reciprocal runs
+reciprocal
+=========================================================  ==============================================
+
+These registers stay on the free clock, because each clears itself in the
+cycle after it is set and a gate would hold it: ``request_q``, ``write_q``,
+``bist_request_q``, ``bist_write_q``, ``engine_restart``, the phase-write
+pulses, ``code_request``, ``weight_request``, ``ack``, ``reg_request``,
+``sample_accept``, ``overrun_pulse`` and ``dump_pulse``. The flip-flops of
+the synchronizers and reset synchronizers are never gated.
+
+The gate of the sample register has the tightest enable path. Its enable is
+the port decode of ``sample_valid``, because a registered enable would move
+the take to edge 51 and break the latency of 50 cycles. Of the 6.944 ns
+period, the 2.8 ns input delay of ``sample_valid``, the gate's setup and the
+clock margins leave about 3 ns for the decode gate and its wire. The clock
+gate is therefore placed at the west edge beside the register, and the path
+is timed under the sample port's input budget.
+
+Outline
+-------
+
+The outline is derived from the gated netlist after the scan swap, at a
+starting utilization of 52% of the area left by the macros, their halos and
+the keep-out, with an aspect ratio of 1.5 to 1. The keep-out for the chip's
+sample-clock PLL is a square at the northeast corner whose side is a
+quarter of the die height. The floorplan stage prints the derivation, and
+the run record *Release 1.3* gives its figures.
+
+===========  ====================  ================
+Release      Die (um)              Keep-out (um)
+===========  ====================  ================
+1.1 and 1.2  2,385 x 1,590         397.5 square
+1.3          2,373 x 1,582         395.5 square
+===========  ====================  ================
+
 Memory BIST
 -----------
 
@@ -565,6 +651,13 @@ code RAM 8 to 11, snapshot 12 and 13, weights 14 and 15. After the test the
 RAMs hold test patterns, so a core reset in ``func`` mode, which
 initializes P and the weights, must follow.
 
+Each wrapper's BIST address, background and compare registers are clocked
+only while ``mbist_mode`` or ``test_mode`` is 1, so in ``func`` mode they
+hold still. The three compare stages of each wrapper (``check_stage1`` to
+``check_stage3``) and its fail bit take the core reset, because their clock
+never runs in ``func`` mode. ``MBIST_STATUS`` therefore reads 0 after a core
+reset in ``func`` mode, from any power-up state.
+
 Test
 ----
 
@@ -573,16 +666,16 @@ floorplan and stitched by location after global placement into eight
 chains: seven on ``core_clk`` of equal length and one on ``fabric_clk``. No
 chain ends on the first stage of a synchronizer. Clock gates are
 ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with ``SCE`` on
-``scan_en``. In ``test_mode`` the reset synchronizers are bypassed and the
-RAMs are disabled.
+``scan_en``, so every gated register shifts. In capture a gate follows its
+enable, and the gates whose enable would stay low in ``test_mode`` (the
+BIST and compare banks, ``mbist_ctrl`` and the read capture) open on
+``test_mode`` as well. In ``test_mode`` the reset synchronizers are bypassed
+and the RAMs are disabled.
 
-In release 1.2 the two flip-flops of the overrun interrupt (bit 8 of
-``IRQ_STATUS`` and of ``IRQ_ENABLE``) are held in reset while ``test_mode``
-is 1, so that they hold no unknown state in scan. These flip-flops, the gates
-that set them and their terms into ``irq_level`` and read data bit 8 are
-therefore not observed in scan. The faults in this logic, 94 stuck-at
-faults or 0.017% of the block's, are the test coverage that release 1.2
-loses.
+Every flip-flop of the overrun interrupt is an ordinary scan flip-flop on
+the core reset, like all others. Release 1.2 held its two interrupt
+flip-flops in reset while ``test_mode`` was 1 and left them off the chains.
+Release 1.3 does neither.
 
 Memory bypass
 ~~~~~~~~~~~~~

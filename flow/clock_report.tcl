@@ -9,13 +9,18 @@ read_lef $cell_lef
 foreach master $macro_masters {
   read_lef $kit_ref/sg13g2_sram/lef/$master.lef
 }
-foreach lib [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner] {
+set libs [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner]
+foreach lib $libs {
   read_liberty $lib
 }
 read_db $build_dir/final/stap.odb
 set ::clock_tree_built 1
+
+# Give each mode a scene of its own, so that its case analysis holds. A
+# mode without one is timed with another mode's constants.
 foreach mode $modes {
   read_sdc -mode $mode constraints/stap_$mode.sdc
+  define_scene ${mode}_$corner -mode $mode -liberty $libs
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
@@ -37,26 +42,66 @@ foreach net [$block getNets] {
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set channel [open $report_dir/clocks_$corner.txt w]
+# A gate whose enable the mode holds at 0 (the BIST gates in func mode)
+# passes no clock, so its pins have no finite slew. They are counted and
+# printed, not judged.
 foreach mode $modes {
   set_mode $mode
   set worst_slew 0.0
+  set stopped 0
   foreach pin $tree_pins {
-    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]
+        || abs($rise) > 1e6 || abs($fall) > 1e6} {
+      incr stopped
+      continue
+    }
+    set worst_slew [expr {max($worst_slew, $rise, $fall)}]
   }
   puts $channel [format "SLEW %s %s %.4f" $corner $mode $worst_slew]
+  puts $channel [format "STOPPED %s %s %d" $corner $mode $stopped]
 }
-set_mode [lindex $modes 0]
+# A register behind a gate that func mode holds closed (the BIST banks)
+# takes its arrival from the first mode that opens the gate
+proc arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]
+      || abs($late) > 1e6 || abs($early) > 1e6} {
+    return ""
+  }
+  return [expr {($late + $early) / 2}]
+}
+
 foreach clock {core_clk fabric_clk} {
-  set arrivals {}
+  set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {[get_property [get_property $pin instance] is_macro]} continue
-    lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    lappend pins $pin
+  }
+  set arrivals {}
+  set missing $pins
+  foreach mode $modes {
+    set_mode $mode
+    set left {}
+    foreach pin $missing {
+      set value [arrival $pin]
+      if {$value eq ""} {
+        lappend left $pin
+      } else {
+        lappend arrivals $value
+      }
+    }
+    set missing $left
   }
   set arrivals [lsort -real $arrivals]
   set first [lindex $arrivals 0]
   set last [lindex $arrivals end]
   puts $channel [format "CLOCK %s %s registers %d insertion %.4f %.4f skew %.4f" \
     $corner $clock [llength $arrivals] $first $last [expr {$last - $first}]]
+  puts $channel [format "UNCLOCKED %s %s %d" $corner $clock [llength $missing]]
 }
+set_mode [lindex $modes 0]
 close $channel
 puts "Wrote $report_dir/clocks_$corner.txt"

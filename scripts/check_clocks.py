@@ -46,6 +46,15 @@ def main():
                 print("clock tree %-7s %-5s largest slew %.3f ns" % (corner, mode, slew))
                 if slew_limit is not None and slew > slew_limit:
                     failures.append("clock slew %.3f ns in %s at %s is over %.3f" % (slew, mode, corner, slew_limit))
+            elif words[:1] == ["UNCLOCKED"]:
+                corner, clock, count = words[1], words[2], int(words[3])
+                if count:
+                    failures.append("%d registers of %s get no clock in any mode at %s" % (count, clock, corner))
+            elif words[:1] == ["STOPPED"]:
+                corner, mode, stopped = words[1], words[2], int(words[3])
+                print("clock tree %-7s %-5s %d pins behind gates the mode holds closed" % (corner, mode, stopped))
+            elif words:
+                failures.append("unparsed line in %s: %s" % (path, line.strip()))
     for clock in CLOCKS:
         if clock not in seen:
             failures.append("%s is not in the reports" % clock)

@@ -53,7 +53,7 @@ def main():
             elif words[:1] == ["STOPPED"]:
                 corner, mode, stopped = words[1], words[2], int(words[3])
                 print("clock tree %-7s %-5s %d pins behind gates the mode holds closed" % (corner, mode, stopped))
-            elif words:
+            elif words and not words[0].startswith("#"):
                 failures.append("unparsed line in %s: %s" % (path, line.strip()))
     for clock in CLOCKS:
         if clock not in seen:

@@ -12,6 +12,8 @@ def main():
     parser.add_argument("log")
     parser.add_argument("--expect", action="append", default=[], metavar="PATTERN",
                         help="the run is a bad case: it must fail and print a line matching PATTERN")
+    parser.add_argument("--require", action="append", default=[], metavar="PATTERN",
+                        help="a good run must also print a line matching PATTERN")
     args = parser.parse_args()
     name = args.name
 
@@ -63,7 +65,10 @@ def main():
         print(f"{name}: the check failed on the bad case as it must")
         return 0
 
-    # Good case: only bench lines, a pass and exit 0
+    # Good case: only bench lines, the required ones among them, a pass and exit 0
+    for pattern in args.require:
+        if not any(re.search(pattern, line) for line in lines):
+            problems.append(f"no line matches '{pattern}'")
     if exit_codes and exit_codes[0] != 0:
         problems.append(f"the simulator exited with {exit_codes[0]}")
     if verdicts and verdicts[0] != "pass":

@@ -1,29 +1,93 @@
 // RAM and register activity probes
 
-// Count the reads and writes at one RAM wrapper
-module ram_enable_probe (
-  input logic clk,
+// Count the accesses at one RAM macro and match each with its request
+module ram_enable_probe #(
+  parameter int WIDTH = 48,
+  parameter int ADDR_BITS = 8
+) (
   input logic rst_n,
   input logic request,
   input logic write
 );
 
+  localparam int REPORTED = 3;
+
+  logic clk;
+  logic enable;
+  logic macro_write;
+
+  // Take the pins of the macro that the wrapper built
+  if (WIDTH == 48 && ADDR_BITS == 8) begin : pins_256x48
+    assign clk = gen_256x48.u_macro.A_CLK;
+    assign enable = gen_256x48.u_macro.A_MEN;
+    assign macro_write = gen_256x48.u_macro.A_WEN;
+  end else if (WIDTH == 32 && ADDR_BITS == 8) begin : pins_256x32
+    assign clk = gen_256x32.u_macro.A_CLK;
+    assign enable = gen_256x32.u_macro.A_MEN;
+    assign macro_write = gen_256x32.u_macro.A_WEN;
+  end else if (WIDTH == 64 && ADDR_BITS == 8) begin : pins_256x64
+    assign clk = gen_256x64.u_macro.A_CLK;
+    assign enable = gen_256x64.u_macro.A_MEN;
+    assign macro_write = gen_256x64.u_macro.A_WEN;
+  end else begin : pins_64x64
+    assign clk = gen_64x64.u_macro.A_CLK;
+    assign enable = gen_64x64.u_macro.A_MEN;
+    assign macro_write = gen_64x64.u_macro.A_WEN;
+  end
+
   longint reads = 0;
   longint writes = 0;
+  longint unmatched = 0;
+  int faults = 0;
   bit reset_seen = 1'b0;
+  bit running_before = 1'b0;
+  logic request_before = 1'b0;
+  logic write_before = 1'b0;
+
+  string path;
+
+  initial
+    path = $sformatf("%m");
 
   // Count from the first reset on, because the design runs from an unknown state before it
   always @(negedge rst_n)
     reset_seen = 1'b1;
 
+  function automatic void fault(string message);
+    faults++;
+    if (faults <= REPORTED)
+      $error("activity: %0s: %0s", path, message);
+  endfunction
+
+  // The macro sees a request at the wrapper one edge later, through request_q. An
+  // enable without that request repeats the last access, which no port shows.
   always @(posedge clk) begin
-    if (reset_seen && rst_n === 1'b1 && request === 1'b1) begin
-      if (write)
-        writes++;
-      else
-        reads++;
+    bit running;
+    running = reset_seen && rst_n === 1'b1;
+    if (running) begin
+      if (enable === 1'b1) begin
+        if (macro_write === 1'b1)
+          writes++;
+        else
+          reads++;
+      end
+      if (running_before && (enable !== request_before
+                             || (enable === 1'b1 && macro_write !== write_before))) begin
+        if (enable === 1'b1 && request_before === 1'b0)
+          unmatched++;
+        fault($sformatf("A_MEN %b, A_WEN %b at %0t with request %b, write %b one cycle before",
+                        enable, macro_write, $time, request_before, write_before));
+      end
     end
+    running_before = running;
+    request_before = request;
+    write_before = write;
   end
+
+  final
+    if (faults > 0)
+      $display("activity: %0s: %0d reads, %0d writes, %0d faults, %0d accesses with no request",
+               path, reads, writes, faults, unmatched);
 
 endmodule
 
@@ -136,11 +200,15 @@ module ram_schedule_check (
   count_set_t baseline;
   bit capture_taken = 1'b0;
   bit capture_due = 1'b0;
+  bit capture_ram_due = 1'b0;
   bit baseline_due = 1'b0;
+  bit baseline_ram_due = 1'b0;
   longint init_edge = 0;
   logic init_before = 1'b1;
   logic [55:0] length_before;
   bit code_busy = 1'b0;
+  bit period_due = 1'b0;
+  bit period_busy = 1'b0;
   longint code_reads_before [4];
   longint code_writes_before [4];
 
@@ -172,14 +240,27 @@ module ram_schedule_check (
   always @(posedge clk) begin
     edges++;
     if (reset_seen && rst_n === 1'b1) begin
+      // Take the RAM counts one edge after the events, because a macro sees
+      // each request one edge after its wrapper
+      if (baseline_ram_due) begin
+        baseline = with_ram_counts(baseline);
+        baseline_ram_due = 1'b0;
+      end
+      if (capture_ram_due) begin
+        captured = with_ram_counts(captured);
+        capture_taken = 1'b1;
+        capture_ram_due = 1'b0;
+      end
+
       if (baseline_due && edges == init_edge + INIT_SETTLE) begin
         baseline = counts();
         baseline_due = 1'b0;
+        baseline_ram_due = 1'b1;
       end
       if (sample_accept && capture_due && edges >= swap_edge + COPY_END) begin
         captured = counts();
-        capture_taken = 1'b1;
         capture_due = 1'b0;
+        capture_ram_due = 1'b1;
       end
       if (sample_accept) begin
         if (init_busy)
@@ -192,6 +273,7 @@ module ram_schedule_check (
         baseline_due = 1'b1;
         init_edge = edges;
         capture_due = 1'b0;
+        capture_ram_due = 1'b0;
         capture_taken = 1'b0;
       end
       if (snap_arm)
@@ -213,43 +295,56 @@ module ram_schedule_check (
   end
 
   // Check three chip reads and no write of every code RAM in each sample period that
-  // firmware leaves alone. The reads of a sample fall at edges 4 to 6 of the next period.
+  // firmware leaves alone. A sample's reads reach the macros at edges 5 to 7 of the
+  // next period, and each period's counts are taken one edge after its end.
   always @(posedge clk) begin
     longint reads [4];
     longint writes [4];
-    if (reset_seen && rst_n === 1'b1 && sample_accept && !init_busy) begin
-      code_counts(reads, writes);
-      periods++;
-      if (periods <= 2) begin
-      end else if (!code_busy) begin
-        code_periods++;
-        for (int link = 0; link < 4; link++)
-          if (reads[link] - code_reads_before[link] != CHIP_READS || writes[link] != code_writes_before[link]) begin
-            faults++;
-            $error("activity: code RAM of link %0d read %0d times and written %0d times in one sample period",
-                   link, reads[link] - code_reads_before[link], writes[link] - code_writes_before[link]);
-          end
-      end else begin
-        code_periods_skipped++;
+    if (reset_seen && rst_n === 1'b1) begin
+      if (period_due) begin
+        code_counts(reads, writes);
+        periods++;
+        if (periods <= 2) begin
+        end else if (!period_busy) begin
+          code_periods++;
+          for (int link = 0; link < 4; link++)
+            if (reads[link] - code_reads_before[link] != CHIP_READS || writes[link] != code_writes_before[link]) begin
+              faults++;
+              $error("activity: code RAM of link %0d read %0d times and written %0d times in one sample period",
+                     link, reads[link] - code_reads_before[link], writes[link] - code_writes_before[link]);
+            end
+        end else begin
+          code_periods_skipped++;
+        end
+        code_reads_before = reads;
+        code_writes_before = writes;
+        period_due = 1'b0;
       end
-      code_reads_before = reads;
-      code_writes_before = writes;
-      code_busy = 1'b0;
+
+      if (sample_accept && !init_busy) begin
+        period_due = 1'b1;
+        period_busy = code_busy;
+        code_busy = 1'b0;
+      end
     end
   end
 
   // Check that the engine reads the link's current weights from the shadow RAM at edges
   // 1, 7, ... 121 of every adapting slot, counting the edge at which the slot starts as 0.
   // A read at edge t is the request at the wrapper in the cycle after it, which the
-  // probe sees at edge t + 1.
+  // macro's A_MEN shows at edge t + 2. The bank select and the firmware access flag are
+  // taken from the edge before, with the request.
   localparam int LOAD_FIRST = 1;
   localparam int LOAD_SPACING = 6;
+  localparam int LOAD_LATENCY = 2;
 
   longint load_edge = 0;
   longint slot_edge = -1;
   int load_reads = 0;
   longint load_slots = 0;
   longint load_slots_whole = 0;
+  logic active_b_before = 1'b0;
+  logic firmware_access_before = 1'b0;
 
   always @(posedge clk) begin
     bit a_shadow_read;
@@ -275,12 +370,14 @@ module ram_schedule_check (
       end
 
       // Take the shadow RAM's reads that firmware did not ask for
-      a_shadow_read = u_weight_store.active_b && u_weight_store.u_ram_a.request === 1'b1
-                      && u_weight_store.u_ram_a.write === 1'b0;
-      b_shadow_read = !u_weight_store.active_b && u_weight_store.u_ram_b.request === 1'b1
-                      && u_weight_store.u_ram_b.write === 1'b0;
-      if ((a_shadow_read || b_shadow_read) && !u_weight_store.fw_issue) begin
-        position = int'(load_edge - 1 - slot_edge);
+      a_shadow_read = active_b_before === 1'b1
+                      && u_weight_store.u_ram_a.u_ram_enable_probe.enable === 1'b1
+                      && u_weight_store.u_ram_a.u_ram_enable_probe.macro_write === 1'b0;
+      b_shadow_read = active_b_before === 1'b0
+                      && u_weight_store.u_ram_b.u_ram_enable_probe.enable === 1'b1
+                      && u_weight_store.u_ram_b.u_ram_enable_probe.macro_write === 1'b0;
+      if ((a_shadow_read || b_shadow_read) && firmware_access_before === 1'b0) begin
+        position = int'(load_edge - LOAD_LATENCY - slot_edge);
         if (slot_edge < 0 || load_reads >= WEIGHT_LOADS || position != LOAD_FIRST + LOAD_SPACING * load_reads) begin
           faults++;
           $error("activity: engine weight read %0d at edge %0d of the slot, the schedule gives edge %0d",
@@ -289,13 +386,29 @@ module ram_schedule_check (
         load_reads++;
       end
     end
+    active_b_before = u_weight_store.active_b;
+    firmware_access_before = u_weight_store.fw_issue;
   end
 
   // Take the counts at the first sample after the copy that follows a swap, so that a
   // slot that has only started counts for nothing, and a few cycles after the last
-  // initialization, whose last writes trail init_busy and which a restart can cut short
+  // initialization, whose last writes trail init_busy and which a restart can cut short.
+  // The RAM counts are added one edge later by with_ram_counts.
   function automatic count_set_t counts();
     count_set_t set;
+    set[6] = lane_samples;
+    set[7] = blank_samples;
+    set[8] = initializations;
+    set[9] = slot_starts;
+    set[10] = swaps;
+    set[11] = covariance_swaps;
+    set[12] = firmware_reads;
+    return set;
+  endfunction
+
+  function automatic count_set_t with_ram_counts(count_set_t events);
+    count_set_t set;
+    set = events;
     set[0] = u_weight_store.u_ram_a.u_ram_enable_probe.reads + u_weight_store.u_ram_b.u_ram_enable_probe.reads;
     set[1] = u_weight_store.u_ram_a.u_ram_enable_probe.writes + u_weight_store.u_ram_b.u_ram_enable_probe.writes;
     set[2] = u_snapshot.u_ram_a.u_ram_enable_probe.reads + u_snapshot.u_ram_b.u_ram_enable_probe.reads;
@@ -308,14 +421,24 @@ module ram_schedule_check (
                 + u_cov_pair1.u_ram_a.u_ram_enable_probe.writes + u_cov_pair1.u_ram_b.u_ram_enable_probe.writes
                 + u_cov_pair2.u_ram_a.u_ram_enable_probe.writes + u_cov_pair2.u_ram_b.u_ram_enable_probe.writes
                 + u_cov_pair3.u_ram_a.u_ram_enable_probe.writes + u_cov_pair3.u_ram_b.u_ram_enable_probe.writes;
-    set[6] = lane_samples;
-    set[7] = blank_samples;
-    set[8] = initializations;
-    set[9] = slot_starts;
-    set[10] = swaps;
-    set[11] = covariance_swaps;
-    set[12] = firmware_reads;
     return set;
+  endfunction
+
+  // Add up the enable faults of the 16 macros
+  function automatic int enable_faults();
+    int total;
+    total = u_weight_store.u_ram_a.u_ram_enable_probe.faults + u_weight_store.u_ram_b.u_ram_enable_probe.faults
+            + u_snapshot.u_ram_a.u_ram_enable_probe.faults + u_snapshot.u_ram_b.u_ram_enable_probe.faults
+            + u_cov_pair0.u_ram_a.u_ram_enable_probe.faults + u_cov_pair0.u_ram_b.u_ram_enable_probe.faults
+            + u_cov_pair1.u_ram_a.u_ram_enable_probe.faults + u_cov_pair1.u_ram_b.u_ram_enable_probe.faults
+            + u_cov_pair2.u_ram_a.u_ram_enable_probe.faults + u_cov_pair2.u_ram_b.u_ram_enable_probe.faults
+            + u_cov_pair3.u_ram_a.u_ram_enable_probe.faults + u_cov_pair3.u_ram_b.u_ram_enable_probe.faults
+            + gen_link[0].u_correlator.u_code_ram.u_ram_enable_probe.faults
+            + gen_link[1].u_correlator.u_code_ram.u_ram_enable_probe.faults
+            + gen_link[2].u_correlator.u_code_ram.u_ram_enable_probe.faults
+            + gen_link[3].u_correlator.u_code_ram.u_ram_enable_probe.faults;
+    $display("activity: %0d cycles of the 16 macros with A_MEN or A_WEN unlike the request one cycle before", total);
+    return total;
   endfunction
 
   final begin
@@ -352,6 +475,7 @@ module ram_schedule_check (
     compare("covariance RAM writes", run[5], ENTRIES * run[11]);
 
     faults += dut_faults();
+    faults += enable_faults();
     if (faults == 0)
       $display("activity: PASS");
     else
@@ -374,8 +498,10 @@ module ram_schedule_check (
 
 endmodule
 
-bind sram_1p ram_enable_probe u_ram_enable_probe (
-  .clk(clk),
+bind sram_1p ram_enable_probe #(
+  .WIDTH(WIDTH),
+  .ADDR_BITS(ADDR_BITS)
+) u_ram_enable_probe (
   .rst_n(rst_n),
   .request(request),
   .write(write)

@@ -24,6 +24,7 @@ module netlist_reset_tb;
   localparam realtime SKEW = 0.2;
   localparam int BUS_LIMIT = 64;
   localparam logic [15:0] STATUS_ADDRESS = 16'h0008;
+  localparam logic [15:0] MBIST_STATUS_ADDRESS = 16'h0028;
 
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
@@ -161,6 +162,12 @@ module netlist_reset_tb;
                      probe_launch, probe_capture));
   endtask
 
+`ifdef BIST_ONES
+  // BIST compare flops of the 16 RAM wrappers, from a file that the make rule writes
+  // for the netlist under test
+  `include "bist_ones.svh"
+`endif
+
   // Read one word; the response is 1 for ERROR and x when it never came
   task automatic ahb_read(input logic [15:0] address, output logic [31:0] data, output logic response);
     logic ready;
@@ -213,8 +220,31 @@ module netlist_reset_tb;
   endtask
 
   logic [31:0] status;
+  logic [31:0] mbist_status;
   logic response;
   bit core_reset = 1'b1;
+
+`ifdef BIST_ONES
+  // Load 1 into the BIST compare flops through each cell model's own clock input,
+  // because a deposit on the output leaves the model's state unchanged. Their reset
+  // input stays held off until the core reset is asserted, since the reset
+  // synchronizer is unknown before then.
+  task automatic load_bist_ones();
+    int low;
+    @(negedge core_clk);
+    low = bist_clocks_low();
+    if (low != BIST_FLOPS) begin
+      fail($sformatf("%0d of %0d BIST compare flops have a clock that is not low, so none is loaded",
+                     BIST_FLOPS - low, BIST_FLOPS));
+      return;
+    end
+    bist_ones_load();
+    $display("reset-x: %0d of %0d BIST compare flops read 1 before reset, at %0.3f ns",
+             bist_ones(), BIST_FLOPS, $realtime);
+    if (bist_ones() != BIST_FLOPS)
+      fail("the BIST compare flops did not all load 1");
+  endtask
+`endif
 
   initial begin
     if ($test$plusargs("no_core_reset")) begin
@@ -224,6 +254,9 @@ module netlist_reset_tb;
 
     // Unknown start with both clocks running
     probe_clock_race("reset-x");
+`ifdef BIST_ONES
+    load_bist_ones();
+`endif
     #(RESET_START - $realtime);
     $display("reset-x: before reset: %s", outputs());
 
@@ -232,7 +265,15 @@ module netlist_reset_tb;
     if (core_reset)
       core_rst_n = 1'b0;
     $display("reset-x: resets asserted at %0.3f ns", $realtime);
+`ifdef BIST_ONES
+    #CORE_PERIOD;
+    bist_ones_release_reset();
+    #SKEW;
+    $display("reset-x: in reset, %0d BIST compare flops read 0 and %0d read 1", bist_zeros(), bist_ones());
+    #(FABRIC_RESET_LENGTH - CORE_PERIOD - SKEW);
+`else
     #FABRIC_RESET_LENGTH;
+`endif
     fabric_rst_n = 1'b1;
     $display("reset-x: fabric_rst_n released at %0.3f ns", $realtime);
     #(CORE_RESET_LENGTH - FABRIC_RESET_LENGTH);
@@ -264,6 +305,18 @@ module netlist_reset_tb;
       fail($sformatf("STATUS read data has unknown bits: %b", status));
     else if (status[0] !== 1'b1)
       fail("STATUS.init_done is still 0");
+
+    // BIST status after the core reset, with mbist_mode and test_mode at 0
+    ahb_read(MBIST_STATUS_ADDRESS, mbist_status, response);
+    $display("reset-x: MBIST_STATUS read at %0.3f ns, response %s, data 0x%08h, mbist_done %b, mbist_fail %b",
+             $realtime, response === 1'b0 ? "OKAY" : response === 1'b1 ? "ERROR" : "none", mbist_status,
+             mbist_done, mbist_fail);
+    if (response !== 1'b0)
+      fail("MBIST_STATUS read did not end OKAY");
+    if (mbist_status !== 32'd0)
+      fail($sformatf("MBIST_STATUS reads 0x%08h after the core reset, not 0", mbist_status));
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail($sformatf("mbist_done %b and mbist_fail %b after the core reset, not 0", mbist_done, mbist_fail));
     watching = 1'b0;
     if (unknown_samples > 0)
       fail($sformatf("%0d samples with an unknown output", unknown_samples));

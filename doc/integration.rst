@@ -182,6 +182,8 @@ estimates and take exact ones from ``stap.v`` with the SPEF.
 =======  ==============  ================  ================  ================
 Release  Clock           slow (ns)         typical (ns)      fast (ns)
 =======  ==============  ================  ================  ================
+1.3      ``core_clk``    1.902             1.225             0.839
+1.3      ``fabric_clk``  0.322             0.206             0.144
 1.2      ``core_clk``    1.698             1.143             0.827
 1.2      ``fabric_clk``  0.366             0.244             0.179
 1.1      ``core_clk``    1.603             1.042             0.729

@@ -57,6 +57,20 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] 
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew
 
+# Delay the read capture of each covariance RAM by two buffers ahead of its
+# gate. The tree builder gives that gated branch about 0.35 ns less latency
+# than the RAM's own clock pin at the slow corner, and the RAM's access time
+# leaves this read path the least setup slack of the block.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_cov_pair*.u_ram_*.u_capture_gate.u_cell $name]} continue
+  foreach step {1 2} {
+    set tag [string map {. _} [string range $name 0 end-7]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/CLK] \
+      -buffer_name ${tag}_delay$step -net_name ${tag}_delayed$step
+  }
+}
+
 # Read the constraints again, so that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_modes

@@ -117,13 +117,26 @@ proc next_stage {inst} {
   return NULL
 }
 
+# A later stage whose output feeds one flop and nothing else is a middle
+# stage of a longer synchronizer (the three-stage request toggle), and
+# stays with the stage it feeds too
+proc feeds_one_flop {inst} {
+  set net [[$inst findITerm Q] getNet]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    incr sinks
+  }
+  expr {$sinks == 1 && [next_stage $inst] ne "NULL" && [llength [$net getBTerms]] == 0}
+}
+
 set grouped [dict create]
 set units {}
-foreach inst $flops {
+foreach inst [concat [dict keys $first_stage] $flops] {
   if {[dict exists $grouped $inst]} continue
   set members [list $inst]
   set current $inst
-  while {[dict exists $first_stage $current]} {
+  while {[dict exists $first_stage $current] || ([llength $members] > 1 && [feeds_one_flop $current])} {
     set next [next_stage $current]
     if {$next eq "NULL" || [dict exists $grouped $next] || $next in $members
         || [dict get $domain $next] ne [dict get $domain $inst]} break

@@ -345,7 +345,7 @@ signoff: gds views
 # legalized placement
 ci:
 	signoff run signoff/stap.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci
-	$(MAKE) --no-print-directory check-activity flow-ci own-checks-bad
+	$(MAKE) --no-print-directory check-activity check-extra flow-ci own-checks-bad
 	signoff run signoff/stap.toml --early $(BUILD)/place_detail.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # Simulations of the layout's netlists
@@ -353,4 +353,5 @@ include mk/netlist.mk
 include mk/scan.mk
 include mk/views.mk
 include mk/activity.mk
+include mk/extra.mk
 include mk/power.mk

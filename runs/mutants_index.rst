@@ -117,3 +117,135 @@ edges, so the copy is taken before any compare. A start compares the toggle
 with that copy, and a start loads the copy again. The inversion therefore
 reaches both sides of every compare and cancels, and no port or specified
 activity shows it. It stays a survivor.
+
+Survivors of the first gated layout of release 1.3
+==================================================
+
+The sign-off run of the first gated layout of release 1.3 drew 30 mutants,
+20 of them in control logic, and seven survived the bench:
+
+======  =============================================================  ==========================================
+Mutant  Change, in sign-off's words                                    Caught by
+======  =============================================================  ==========================================
+15      ``rtl/weight_store.sv:93``: ``a_active ? lane_go :             ``make check-activity-bad``, case
+        shadow_read`` stuck at 1, in the logic of                      ``weight_reads_idle``
+        ``u_weight_store.a_request``
+16      ``rtl/code_nco.sv:43``: ``code_rate[13]`` of link 0 inverted   ``make check-extra-bad``, case
+        in ``code_rate != rate``, the load of the rate copy            ``code_rate_copy_bit_13``
+18      ``rtl/gated_register.sv:24``: bit 6 of link 2's                ``make check-extra-bad``, case
+        ``UPDATE_COUNT`` stuck at 0                                    ``update_count_bit_6``
+27      ``rtl/sync_bit.sv:15``: ``u_ahb_bridge.u_request_sync.         nothing, no specified behaviour changes
+        stage[2]`` inverted, the last stage of the request toggle's
+        synchronizer
+90      ``rtl/engine_sequencer.sv:466``: ``slot_start`` stuck at 1     ``make check-activity-bad``, case
+        as the condition that loads ``link``                           ``link_in_idle``
+91      ``rtl/sram_1p.sv:85``: the enable of ``u_bist_gate`` in        ``make check-activity-bad``, case
+        weight RAM ``a`` stuck at 1                                    ``bist_gate_open``
+95      ``rtl/engine_sequencer.sv:349``: ``sample_accept`` stuck at    ``make check-activity-bad``, case
+        1 in the restart of ``elapsed``                                ``elapsed_in_wait``
+======  =============================================================  ==========================================
+
+Mutants 15, 90 and 95 are mutants 16, 90 and 92 of the memory bypass draw,
+moved to new numbers and lines. The sed scripts of ``weight_reads_idle``,
+``link_in_idle`` and ``elapsed_in_wait`` still make exactly these edits on
+the current RTL, so no new case was added for them. ``make
+check-activity-bad`` was run on the current RTL and the probes caught each::
+
+  weight_reads_idle
+  ERROR: tb/activity_probe.sv:396: activity: engine weight read 21 at edge 1026 of the slot, the schedule gives edge 127
+  link_in_idle
+  ERROR: tb/activity_probe.sv:139: activity: link loaded from 0 to 1 outside a slot start
+  elapsed_in_wait
+  ERROR: tb/activity_probe.sv:146: activity: swap count restarted outside the snapshot sample (from 2047)
+
+Mutants 16 and 18 change values that firmware reads, but the bench never
+reaches them. Mutant 16 loses a ``CODE_RATE`` write to link 0 whose value
+differs from the last one in bit 13 alone, so the code phase goes on
+advancing by the old rate. No run of the bench writes such a pair. Mutant
+18 shows only once link 2 has made 32 updates, 147,456 cycles after the
+first slot, and the longest run of the bench stops long before that.
+``tb/extra_tb.sv`` drives only the ports and has two runs for them:
+
+* ``+test=rates`` writes ``CODE_RATE`` and ``CARRIER_RATE`` of every link
+  65 times. The first write sets a start value, and each later one flips a
+  single bit, bit 0 to 31 and then again, so that every bit rises and falls
+  once. Three samples follow each step, and ``CODE_PHASE`` and
+  ``CARRIER_PHASE`` must then have advanced by three times the new rates
+  (``CODE_LENGTH`` stays 8,192, so both wrap at 2^32). The count of three is
+  odd on purpose. With two takes a lost bit 31 adds 2^32 and vanishes, and
+  the first version of the run, with two takes, passed a copy of the RTL in
+  which the carrier rate copy ignores bit 31.
+* ``+test=update_count`` sets every link adapting with samples every 48
+  cycles for 1,025 slots, so every link's ``UPDATE_COUNT`` reaches 512. In
+  every slot it reads each link's ``UPDATE_COUNT`` (even, twice the updates
+  of earlier slots), each link's ``DUMP_COUNT`` against the takes so far
+  (codes of 1, 2, 3 and 5 chips that wrap at nearly every take, so the
+  counts pass 24,000), ``SNAP_CYCLE`` and ``SWAP_CYCLE`` of the last slot's
+  update (1,008 cycles apart, and 4,608 cycles after the link's last
+  snapshot), and the slot's own link once more at its swap sample, where its
+  count must be odd. Every read of a count is placed right after a take, so
+  that no take falls inside it. The odd read is aimed at edge 8 of the swap
+  sample, inside the span from the end of the shadow write (at most 1,000
+  cycles after the snapshot) to the end of the copy (edge 23 or later).
+
+``make check-extra`` runs both on the RTL, and ``make check-extra-bad`` runs
+each of the cases in ``tests/cases/extra/`` on a copy of the RTL edited by
+sed. Both targets passed::
+
+  extra: rates (+test=rates)
+  530 checks, 0 errors
+  extra: update_count (+test=update_count)
+  [update_count] core cycle 1181254: highest UPDATE_COUNT 512
+  11272 checks, 0 errors
+  check-extra: PASS
+
+  code_rate_copy_bit_13
+  ERROR at core cycle 9381: step 14 link 0 CODE_PHASE 0x30a3eeed, expected 0x30a38eed
+  update_count_bit_6
+  ERROR at core cycle 147122: slot 127 link 2 UPDATE_COUNT 0, expected 64
+
+The case for mutant 16 edits ``code_nco``, which every link instantiates,
+so it inverts the bit on all four links and not on link 0 alone. The run
+checks each link on its own, and link 0 fails by itself at step 14. The
+other cases (``carrier_rate_copy_bit_31``, ``dump_count_bit_11``,
+``snap_stamp_drift`` and ``update_count_at_copy``) show that each of the
+other checks of the runs can fail.
+
+``UPDATE_COUNT`` is 16 bits wide, but the run checks it only up to 512.
+Each further bit doubles the run, and bit 15 needs 65,536 slots per link
+(about 75 million cycles). The 1,025 slots take 41 s in the simulator,
+against 1.5 s for the rate run.
+
+Mutant 91 holds the clock gate of weight RAM ``a``'s BIST bank open. The
+bank loads the idle outputs of ``mbist_ctrl`` in ``func`` mode, which do
+not change, so no port, RAM access or register value differs. The
+specification states, however, that these banks are clocked only while
+``mbist_mode`` or ``test_mode`` is 1. ``tb/activity_probe.sv`` now counts
+the edges of each wrapper's BIST bank clock in ``func`` mode, and the
+workload run finds none on the RTL::
+
+  activity: 0 BIST bank clock edges of the 16 wrappers in func mode
+
+The case ``bist_gate_open`` opens the gate in every wrapper, and the probe
+reports it::
+
+  ERROR: tb/activity_probe.sv:97: activity: stap_tb.dut.u_weight_store.u_ram_a.u_ram_enable_probe: BIST bank clocked at 184000 in func mode
+
+Sign-off's power figure cannot catch this mutant. The mutant check judges a
+mutant by the bench's verdict alone, and the power figure is computed once,
+on the signed-off layout, not on any mutant. Even if it were computed for
+the mutant, the bank would add little. In release 1.2, whose BIST banks
+were all on the free clock, the 16 registers of weight RAM ``a``'s BIST and
+compare banks drew 0.10 mW together (run record *Power breakdown of release
+1.2*), 0.13% of the 74.3 mW limit, plus their share of the clock tree. No
+power figure of release 1.3 was read for this note.
+
+Mutant 27 is mutant 25 of the earlier draws, at a new number. The
+inversion reaches ``request_seen`` through the same synchronizer before
+any compare, as described above for mutant 25, so it cancels and changes
+nothing at the ports, in the access schedule or in the load rules. No test
+was written for it, and it stays a survivor.
+
+None of the new runs is part of the mutant check, which runs only the
+locked bench with the plusargs of ``design.json``. Sign-off will therefore
+go on listing all seven as survivors.

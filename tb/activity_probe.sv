@@ -7,7 +7,10 @@ module ram_enable_probe #(
 ) (
   input logic rst_n,
   input logic request,
-  input logic write
+  input logic write,
+  input logic bist_clk,
+  input logic mbist_mode,
+  input logic test_mode
 );
 
   localparam int REPORTED = 3;
@@ -83,6 +86,16 @@ module ram_enable_probe #(
     request_before = request;
     write_before = write;
   end
+
+  // Count edges of the BIST bank clock in func mode, where the bank must hold still
+  longint bist_edges = 0;
+
+  always @(posedge bist_clk)
+    if (reset_seen && rst_n === 1'b1 && mbist_mode === 1'b0 && test_mode === 1'b0) begin
+      bist_edges++;
+      if (bist_edges == 1)
+        $error("activity: %0s: BIST bank clocked at %0t in func mode", path, $time);
+    end
 
   final
     if (faults > 0)
@@ -476,11 +489,29 @@ module ram_schedule_check (
 
     faults += dut_faults();
     faults += enable_faults();
+    faults += bist_clock_faults();
     if (faults == 0)
       $display("activity: PASS");
     else
       $display("activity: FAIL, %0d faults", faults);
   end
+
+  // Add up the BIST bank clock edges of the 16 wrappers in func mode
+  function automatic int bist_clock_faults();
+    longint total;
+    total = u_weight_store.u_ram_a.u_ram_enable_probe.bist_edges + u_weight_store.u_ram_b.u_ram_enable_probe.bist_edges
+            + u_snapshot.u_ram_a.u_ram_enable_probe.bist_edges + u_snapshot.u_ram_b.u_ram_enable_probe.bist_edges
+            + u_cov_pair0.u_ram_a.u_ram_enable_probe.bist_edges + u_cov_pair0.u_ram_b.u_ram_enable_probe.bist_edges
+            + u_cov_pair1.u_ram_a.u_ram_enable_probe.bist_edges + u_cov_pair1.u_ram_b.u_ram_enable_probe.bist_edges
+            + u_cov_pair2.u_ram_a.u_ram_enable_probe.bist_edges + u_cov_pair2.u_ram_b.u_ram_enable_probe.bist_edges
+            + u_cov_pair3.u_ram_a.u_ram_enable_probe.bist_edges + u_cov_pair3.u_ram_b.u_ram_enable_probe.bist_edges
+            + gen_link[0].u_correlator.u_code_ram.u_ram_enable_probe.bist_edges
+            + gen_link[1].u_correlator.u_code_ram.u_ram_enable_probe.bist_edges
+            + gen_link[2].u_correlator.u_code_ram.u_ram_enable_probe.bist_edges
+            + gen_link[3].u_correlator.u_code_ram.u_ram_enable_probe.bist_edges;
+    $display("activity: %0d BIST bank clock edges of the 16 wrappers in func mode", total);
+    return (total > 0) ? 1 : 0;
+  endfunction
 
   // Report the register loads, which must have been seen
   function automatic int dut_faults();
@@ -504,7 +535,10 @@ bind sram_1p ram_enable_probe #(
 ) u_ram_enable_probe (
   .rst_n(rst_n),
   .request(request),
-  .write(write)
+  .write(write),
+  .bist_clk(bist_clk),
+  .mbist_mode(mbist_mode),
+  .test_mode(test_mode)
 );
 
 bind engine_sequencer register_load_probe u_register_load_probe (

@@ -1,0 +1,562 @@
+// STAP rate and count testbench
+
+module extra_tb;
+
+  import stap_tb_pkg::*;
+
+  // Clocks and edge counts
+  int core_half_ps = 3472;
+  int fabric_half_ps = 10425;
+  int fabric_start_ps = 5100;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  longint core_edge = 0;
+
+  // Port drivers
+  logic core_rst_n = 1'b1;
+  logic fabric_rst_n = 1'b1;
+  logic sample_valid = 1'b0;
+  logic [111:0] sample_data = '0;
+  logic epoch = 1'b0;
+  logic hsel = 1'b0;
+  logic [15:0] haddr = '0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  wire [31:0] hrdata;
+  wire hreadyout;
+  wire hresp;
+  wire irq;
+  wire [7:0] scan_out;
+  wire mbist_done;
+  wire mbist_fail;
+
+  // Delay every input by 50 ps, so that a change never reaches the design at its own edge
+  wire sample_valid_pin;
+  wire [111:0] sample_data_pin;
+  wire epoch_pin;
+  wire hsel_pin;
+  wire [15:0] haddr_pin;
+  wire [1:0] htrans_pin;
+  wire hwrite_pin;
+  wire [2:0] hsize_pin;
+  wire [31:0] hwdata_pin;
+  wire hready_pin;
+  logic core_rst_n_pin = 1'b1;
+  logic fabric_rst_n_pin = 1'b1;
+
+  assign #0.05 sample_valid_pin = sample_valid;
+  assign #0.05 sample_data_pin = sample_data;
+  assign #0.05 epoch_pin = epoch;
+  assign #0.05 hsel_pin = hsel;
+  assign #0.05 haddr_pin = haddr;
+  assign #0.05 htrans_pin = htrans;
+  assign #0.05 hwrite_pin = hwrite;
+  assign #0.05 hsize_pin = hsize;
+  assign #0.05 hwdata_pin = hwdata;
+  assign #0.05 hready_pin = hreadyout;
+  always @(core_rst_n) core_rst_n_pin <= #0.05 core_rst_n;
+  always @(fabric_rst_n) fabric_rst_n_pin <= #0.05 fabric_rst_n;
+
+  stap dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n_pin),
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_n_pin),
+    .sample_valid(sample_valid_pin),
+    .sample_data(sample_data_pin),
+    .epoch(epoch_pin),
+    .hsel(hsel_pin),
+    .haddr(haddr_pin),
+    .htrans(htrans_pin),
+    .hwrite(hwrite_pin),
+    .hsize(hsize_pin),
+    .hwdata(hwdata_pin),
+    .hready(hready_pin),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .irq(irq),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out),
+    .mbist_mode(1'b0),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  // Start both clocks
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      core_half_ps = int'(period_ns * 500.0);
+    fork
+      forever begin
+        #(core_half_ps * 1ps);
+        core_edge = core_edge + 1;
+        core_clk = 1'b1;
+        #(core_half_ps * 1ps);
+        core_clk = 1'b0;
+      end
+      begin
+        #(fabric_start_ps * 1ps);
+        forever begin
+          fabric_clk = 1'b1;
+          #(fabric_half_ps * 1ps);
+          fabric_clk = 1'b0;
+          #(fabric_half_ps * 1ps);
+        end
+      end
+    join
+  end
+
+  // Inputs change 0.2 ns after an edge, clear of the gated clocks in the design
+  localparam real SKEW_PS = 200.0;
+
+  function automatic real now_ps();
+    return $realtime / 1ps;
+  endfunction
+
+  function automatic real core_edge_time(longint number);
+    return core_half_ps * (2.0 * number - 1.0);
+  endfunction
+
+  task automatic wait_ps(real delay);
+    if (delay > 0.0)
+      #(delay * 1ps);
+  endtask
+
+  task automatic wait_core_edge(longint number);
+    while (core_edge < number)
+      @(posedge core_clk);
+  endtask
+
+  task automatic core_settle();
+    wait_ps(core_edge_time(core_edge) + SKEW_PS - now_ps());
+  endtask
+
+  // Count checks and errors
+  int errors = 0;
+  int checks = 0;
+  int printed_errors = 40;
+  string test_name = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= printed_errors)
+      $display("ERROR at core cycle %0d: %s", core_edge, message);
+    if (errors == printed_errors)
+      $display("further errors are counted but not printed");
+  endfunction
+
+  function automatic void check(bit good, string message);
+    checks++;
+    if (!good)
+      fail(message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0s] core cycle %0d: %s", test_name, core_edge, message);
+  endfunction
+
+  task automatic finish_run();
+    if (checks == 0)
+      fail("no check was run");
+    $display("FIGURE cycles %0d", core_edge);
+    $display("%0d checks, %0d errors", checks, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // AHB master, one transfer at a time
+  logic seen_hreadyout = 1'b1;
+  logic seen_hresp = 1'b0;
+  logic [31:0] seen_hrdata = '0;
+
+  always @(negedge fabric_clk) begin
+    seen_hreadyout = hreadyout;
+    seen_hresp = hresp;
+    seen_hrdata = hrdata;
+  end
+
+  task automatic fabric_step();
+    @(posedge fabric_clk);
+    wait_ps(SKEW_PS);
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              output response_t response, output logic [31:0] read_data);
+    bit error_cycle;
+    int waits;
+
+    response = RESPONSE_TIMEOUT;
+    read_data = '0;
+
+    // Present the address
+    fabric_step();
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = 3'd2;
+    waits = 0;
+    forever begin
+      fabric_step();
+      if (seen_hreadyout)
+        break;
+      if (++waits > 200) begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+        return;
+      end
+    end
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    if (write)
+      hwdata = data;
+
+    // Wait for the response
+    error_cycle = 1'b0;
+    waits = 0;
+    forever begin
+      fabric_step();
+      if (seen_hreadyout) begin
+        read_data = seen_hrdata;
+        if (seen_hresp && error_cycle)
+          response = RESPONSE_ERROR;
+        else if (seen_hresp || error_cycle)
+          response = RESPONSE_PROTOCOL;
+        else
+          response = RESPONSE_OKAY;
+        return;
+      end
+      if (error_cycle) begin
+        response = RESPONSE_PROTOCOL;
+        return;
+      end
+      error_cycle = seen_hresp;
+      if (++waits > 200)
+        return;
+    end
+  endtask
+
+  task automatic write_word(logic [15:0] address, logic [31:0] data);
+    response_t response;
+    logic [31:0] unused;
+    ahb_transfer(1'b1, address, data, response, unused);
+    if (response != RESPONSE_OKAY)
+      fail($sformatf("write 0x%04h <= 0x%08h ended %s", address, data, response_name(response)));
+  endtask
+
+  task automatic read_word(logic [15:0] address, output logic [31:0] data);
+    response_t response;
+    ahb_transfer(1'b0, address, 32'h0, response, data);
+    if (response != RESPONSE_OKAY)
+      fail($sformatf("read 0x%04h ended %s", address, response_name(response)));
+  endtask
+
+  // Reset both domains and wait for the start-up initialization
+  task automatic power_on();
+    logic [31:0] data;
+    response_t response;
+    int attempt;
+
+    wait_ps(3.0 * 2.0 * fabric_half_ps);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    wait_ps(100000.0);
+    core_rst_n = 1'b1;
+    wait_ps(13700.0);
+    fabric_rst_n = 1'b1;
+
+    // Poll ID until the core answers, skipping transfers that the slave did not see
+    for (attempt = 0; attempt < 40; attempt++) begin
+      ahb_transfer(1'b0, ID_ADDRESS, 32'h0, response, data);
+      if (response == RESPONSE_OKAY && data == ID_VALUE)
+        break;
+    end
+    check(attempt < 40, "no OKAY read of ID after the resets");
+
+    for (attempt = 0; attempt < 200; attempt++) begin
+      read_word(STATUS_ADDRESS, data);
+      if (data[0])
+        break;
+    end
+    check(attempt < 200, "STATUS.init_done never set");
+    note("initialization done");
+  endtask
+
+  // Sample stream
+  function automatic logic [111:0] random_sample(ref logic [31:0] state);
+    logic [111:0] word;
+    for (int part = 0; part < 4; part++) begin
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      word[28 * part +: 28] = state[27:0];
+    end
+    return word;
+  endfunction
+
+  task automatic drive_sample(longint number, logic [111:0] data);
+    if (core_edge > number - 1)
+      fail($sformatf("sample for edge %0d driven late", number));
+    wait_core_edge(number - 1);
+    core_settle();
+    sample_valid = 1'b1;
+    sample_data = data;
+    wait_core_edge(number);
+    core_settle();
+    sample_valid = 1'b0;
+  endtask
+
+  // Take of a sample, at its edge 50
+  localparam int TAKE_EDGE = 50;
+
+  // Rate walk
+  localparam logic [31:0] CODE_RATE_START [LINKS] = '{32'h6D2B_79F5, 32'h1A4E_C3B7, 32'hB5E0_2D69, 32'h3C97_A1E4};
+  localparam logic [31:0] CARRIER_RATE_START [LINKS] = '{32'h93A5_0C6B, 32'h5F17_E248, 32'h0E6C_B3D1, 32'hC2F8_5A97};
+
+  task automatic check_phases(logic [31:0] carrier_expected [LINKS], logic [31:0] code_expected [LINKS],
+                              int step, output logic [31:0] carrier_read [LINKS],
+                              output logic [31:0] code_read [LINKS]);
+    for (int link = 0; link < LINKS; link++) begin
+      read_word(link_address(link, CARRIER_PHASE), carrier_read[link]);
+      read_word(link_address(link, CODE_PHASE), code_read[link]);
+      check(carrier_read[link] == carrier_expected[link],
+            $sformatf("step %0d link %0d CARRIER_PHASE 0x%08h, expected 0x%08h",
+                      step, link, carrier_read[link], carrier_expected[link]));
+      check(code_read[link] == code_expected[link],
+            $sformatf("step %0d link %0d CODE_PHASE 0x%08h, expected 0x%08h",
+                      step, link, code_read[link], code_expected[link]));
+    end
+  endtask
+
+  // Walk both rates of every link through single-bit changes. Step 0 writes
+  // the start values, and step s from 1 flips bit (s - 1) mod 32, so that every
+  // bit rises and falls once. A sample follows each step's writes and its take
+  // must advance every phase by the new rates.
+  task automatic test_rates();
+    logic [31:0] code_rate [LINKS];
+    logic [31:0] carrier_rate [LINKS];
+    logic [31:0] code_expected [LINKS];
+    logic [31:0] carrier_expected [LINKS];
+    logic [31:0] code_read [LINKS];
+    logic [31:0] carrier_read [LINKS];
+    logic [31:0] state;
+    int takes_per_step;
+    longint edge0;
+
+    power_on();
+    state = 32'h7F4A_7C15;
+    // Keep the number of takes odd. An even count hides a wrong bit 31, because
+    // twice 2^31 is 0 modulo 2^32.
+    takes_per_step = 3;
+    void'($value$plusargs("takes=%d", takes_per_step));
+    if (takes_per_step % 2 == 0)
+      fail($sformatf("takes=%0d is even", takes_per_step));
+
+    // Start from a known phase on every link
+    for (int link = 0; link < LINKS; link++) begin
+      code_rate[link] = 32'h0;
+      carrier_rate[link] = 32'h0;
+      code_expected[link] = 32'h0;
+      carrier_expected[link] = 32'h0;
+    end
+    check_phases(carrier_expected, code_expected, -1, carrier_read, code_read);
+
+    for (int step = 0; step <= 64; step++) begin
+
+      // Write the new rates
+      for (int link = 0; link < LINKS; link++) begin
+        if (step == 0) begin
+          code_rate[link] = CODE_RATE_START[link];
+          carrier_rate[link] = CARRIER_RATE_START[link];
+        end else begin
+          code_rate[link][(step - 1) % 32] = ~code_rate[link][(step - 1) % 32];
+          carrier_rate[link][(step - 1) % 32] = ~carrier_rate[link][(step - 1) % 32];
+        end
+        write_word(link_address(link, CODE_RATE), code_rate[link]);
+        write_word(link_address(link, CARRIER_RATE), carrier_rate[link]);
+      end
+
+      // Send samples from the edge after the last response
+      edge0 = core_edge + 2;
+      for (int take = 0; take < takes_per_step; take++)
+        drive_sample(edge0 + SAMPLE_PERIOD * take, random_sample(state));
+      wait_core_edge(edge0 + SAMPLE_PERIOD * (takes_per_step - 1) + TAKE_EDGE + 2);
+
+      // Check the phases, and follow what was read after a miss
+      for (int link = 0; link < LINKS; link++) begin
+        code_expected[link] = code_phase_after(code_expected[link], code_rate[link], 8192, takes_per_step);
+        carrier_expected[link] = carrier_phase_after(carrier_expected[link], carrier_rate[link], takes_per_step);
+      end
+      check_phases(carrier_expected, code_expected, step, carrier_read, code_read);
+      code_expected = code_read;
+      carrier_expected = carrier_read;
+      if (step % 16 == 0)
+        note($sformatf("rate step %0d of 64 checked", step));
+    end
+  endtask
+
+  // Counts under sustained adaptation
+  // The default of 1,025 slots takes every link's UPDATE_COUNT to 512. Each
+  // further bit doubles the run, and bit 15 would need 65,536 slots.
+  int slots = 1025;
+  longint first_sample_edge = 0;
+  bit stream_on = 1'b0;
+  localparam int CODE_LENGTHS [LINKS] = '{1, 2, 3, 5};
+  localparam logic [31:0] DUMP_RATES [LINKS] = '{32'h0007_FFFF, 32'h000F_FFFF, 32'h0017_FFFF, 32'h0010_0000};
+
+  function automatic longint sample_edge(longint number);
+    return first_sample_edge + SAMPLE_PERIOD * number;
+  endfunction
+
+  task automatic sample_stream();
+    logic [31:0] state;
+    state = 32'h2545_F491;
+    for (longint number = 0; stream_on; number++)
+      drive_sample(sample_edge(number), random_sample(state));
+  endtask
+
+  // Read in the sample period after a take, so that no take falls inside the
+  // read. Returns the number of takes before the read.
+  task automatic read_after_take(longint number, logic [15:0] address, output logic [31:0] data,
+                                 output longint takes);
+    if (core_edge > sample_edge(number) + TAKE_EDGE)
+      fail($sformatf("read of 0x%04h after the take of sample %0d started late", address, number));
+    wait_core_edge(sample_edge(number) + TAKE_EDGE + 1);
+    read_word(address, data);
+    takes = number + 1;
+  endtask
+
+  function automatic logic [15:0] dumps_after(int link, longint takes);
+    return 16'((takes * longint'(DUMP_RATES[link])) / (longint'(CODE_LENGTHS[link]) << 19));
+  endfunction
+
+  // Every link adapts, with its k-th snapshot at sample 24 (4k + l). Slot j
+  // reads the counts of all links in samples 24j + 3 to 24j + 10, where every
+  // update of slot j - 1 or earlier has ended and that of slot j has not yet
+  // written the shadow. The link of slot j is read once more at its swap
+  // sample, inside the odd span from the end of its shadow write (at most
+  // 1,000 cycles after the snapshot) to the end of the copy (at least 23
+  // cycles into the swap sample).
+  task automatic test_update_count();
+    logic [31:0] data;
+    logic [31:0] snap_cycle;
+    logic [31:0] swap_cycle;
+    logic [31:0] previous_snap [LINKS];
+    logic [15:0] expected;
+    longint takes;
+    longint base;
+    longint aim;
+    int link;
+    int highest;
+
+    power_on();
+
+    // Wrap the code of every link at a different, short length
+    for (link = 0; link < LINKS; link++) begin
+      write_word(link_address(link, CODE_LENGTH), 32'(CODE_LENGTHS[link]));
+      write_word(link_address(link, CODE_RATE), DUMP_RATES[link]);
+    end
+
+    // Enable every link and start the stream within one sample period
+    write_word(CTRL_ADDRESS, 32'h0008_00F1);
+    first_sample_edge = core_edge + 2;
+    stream_on = 1'b1;
+    fork
+      sample_stream();
+    join_none
+
+    highest = 0;
+    for (int slot = 0; slot < slots; slot++) begin
+      base = 24 * longint'(slot);
+
+      // Every link's UPDATE_COUNT, with the updates of earlier slots done
+      for (link = 0; link < LINKS; link++) begin
+        read_after_take(base + 2 + link, link_address(link, UPDATE_COUNT), data, takes);
+        expected = (slot > link) ? 16'(2 * ((slot - link + 3) / 4)) : 16'd0;
+        check(data == {16'h0, expected},
+              $sformatf("slot %0d link %0d UPDATE_COUNT %0d, expected %0d", slot, link, data, expected));
+        if (data[15:0] > highest)
+          highest = data[15:0];
+      end
+
+      // Every link's DUMP_COUNT, against the takes so far
+      for (link = 0; link < LINKS; link++) begin
+        read_after_take(base + 6 + link, link_address(link, DUMP_COUNT), data, takes);
+        expected = dumps_after(link, takes);
+        check(data == {16'h0, expected},
+              $sformatf("slot %0d link %0d DUMP_COUNT %0d after %0d takes, expected %0d",
+                        slot, link, data, takes, expected));
+      end
+
+      // The cycle stamps of the last slot's update
+      if (slot > 0) begin
+        link = (slot - 1) % LINKS;
+        read_after_take(base + 10, link_address(link, SNAP_CYCLE), snap_cycle, takes);
+        read_after_take(base + 11, link_address(link, SWAP_CYCLE), swap_cycle, takes);
+        check(swap_cycle - snap_cycle == 32'(21 * SAMPLE_PERIOD),
+              $sformatf("slot %0d link %0d SWAP_CYCLE - SNAP_CYCLE %0d", slot - 1, link,
+                        swap_cycle - snap_cycle));
+        if (slot > LINKS)
+          check(snap_cycle - previous_snap[link] == 32'(4 * SLOT_CYCLES),
+                $sformatf("link %0d SNAP_CYCLE interval %0d", link, snap_cycle - previous_snap[link]));
+        previous_snap[link] = snap_cycle;
+      end
+
+      // The link of this slot while it changes the shadow. A read is decoded
+      // five core edges after the fabric edge that follows its address phase,
+      // so start it about two fabric periods and six core periods before
+      // edge 8 of the swap sample.
+      link = slot % LINKS;
+      aim = sample_edge(base + 21) + 8;
+      wait_core_edge(aim - 12);
+      read_word(link_address(link, UPDATE_COUNT), data);
+      expected = 16'(2 * (slot / LINKS) + 1);
+      check(data == {16'h0, expected},
+            $sformatf("slot %0d link %0d UPDATE_COUNT %0d at its swap, expected %0d", slot, link, data, expected));
+
+      if (slot % 128 == 0)
+        note($sformatf("slot %0d of %0d, highest UPDATE_COUNT %0d", slot, slots, highest));
+    end
+
+    stream_on = 1'b0;
+    read_word(OVERRUN_COUNT_ADDRESS, data);
+    check(data == 32'h0, $sformatf("OVERRUN_COUNT %0d with no early sample", data));
+    note($sformatf("highest UPDATE_COUNT %0d", highest));
+  endtask
+
+  // Start the watchdog and the run
+  initial begin
+    longint limit_us;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("slots=%d", slots));
+    limit_us = 2000 + 9 * slots;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    fork
+      begin
+        #(limit_us * 1us);
+        fail($sformatf("watchdog: still running after %0d us", limit_us));
+        finish_run();
+      end
+    join_none
+
+    note("start");
+    case (test_name)
+      "rates":        test_rates();
+      "update_count": test_update_count();
+      default:        fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -28,7 +28,7 @@ LOGS := $(BUILD)/logs
 .PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail \
   spares cts decap route_global route_detail eco finish gds views signoff ci check-layers \
   own-checks own-checks-bad check-layout check-spares check-decap check-clocks check-ir power-mbist \
-  flow-ci design-checks timing check-floorplan check-floorplan-bad equivalence picture FORCE
+  flow-ci design-checks timing check-floorplan check-floorplan-bad equivalence picture picture-final FORCE
 
 synth: $(BUILD)/synth/stap.v
 floorplan: $(BUILD)/floorplan.odb
@@ -192,7 +192,7 @@ design-checks: $(BUILD)/scan_stitch.odb
 	@for mode in $(MODES); do \
 	  echo "flow: design checks in $$mode"; \
 	  MODE=$$mode STAGE=scan_stitch $(LAYOUT) flow/check_design.tcl > $(LOGS)/check_$$mode.log 2>&1; \
-	  status=$$?; grep '^FAIL\|^Design checks' $(LOGS)/check_$$mode.log; \
+	  status=$$?; grep '^FAIL\|^Design checks\|^Registers behind' $(LOGS)/check_$$mode.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
@@ -254,6 +254,11 @@ $(BUILD)/netlist/%.v: $(STAMPS)/netlist_%
 picture: $(BUILD)/place_detail.def
 	PICTURE_DEF=$(BUILD)/place_detail.def PICTURE_PNG=$(BUILD)/stap.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# The routed layout, as doc/layout.png shows it
+picture-final: $(BUILD)/final/stap.def
+	PICTURE_DEF=$(BUILD)/final/stap.def PICTURE_PNG=$(BUILD)/stap_final.png PICTURE_RESOLUTION=1.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 
 # The CI flow ends at the stitched global placement, whose netlist is proved
 flow-ci: design-checks check-floorplan check-floorplan-bad equivalence

@@ -42,6 +42,123 @@ check_setup -verbose > $setup_report
 set channel [open $setup_report]
 set setup_text [string trim [read $channel]]
 close $channel
+
+# The gate of a register the mode never clocks, through clock buffers
+proc clock_gate_of {register} {
+  set net [[$register findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      return $driver
+    }
+    if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master]} {
+      return NULL
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+# A register behind a gate whose enable and test enable the mode holds at
+# 0 (the BIST banks in func) has no clock by design. Such pins are counted,
+# and every other unclocked pin fails.
+set block [ord::get_db_block]
+set held_registers [dict create]
+
+proc is_held {register} {
+  global held_registers
+  if {![dict exists $held_registers $register]} {
+    set gate [clock_gate_of $register]
+    dict set held_registers $register [expr {$gate ne "NULL"
+      && [sta::pin_sim_logic_value [get_pins [$gate getName]/GATE]] eq "0"
+      && [sta::pin_sim_logic_value [get_pins [$gate getName]/SCE]] eq "0"}]
+  }
+  dict get $held_registers $register
+}
+
+proc is_register_held {inst} {
+  expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL" && [is_held $inst]}
+}
+
+# An endpoint whose every source, back through logic, is a held register
+# is unconstrained for the same reason
+proc fed_only_by_held {iterm} {
+  set seen [dict create]
+  set work [list [$iterm getNet]]
+  set sources 0
+  while {[llength $work] > 0} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[llength [$net getBTerms]] > 0 && [$net getSigType] ni {POWER GROUND}} {
+      return 0
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return 0
+      }
+      if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+        if {![is_held $inst]} {
+          return 0
+        }
+        incr sources
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend work [$input getNet]
+        }
+      }
+    }
+  }
+  expr {$sources > 0}
+}
+
+set held 0
+set fed 0
+set kept {}
+set section ""
+foreach line [split $setup_text "\n"] {
+  if {[regexp {unclocked register/latch pins} $line]} {
+    set section unclocked
+    continue
+  }
+  if {[regexp {unconstrained endpoints} $line]} {
+    set section unconstrained
+    continue
+  }
+  if {$section ne "" && [regexp {^\s+(\S+)/(\S+)$} $line -> name pin]} {
+    set inst [$block findInst $name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    if {$section eq "unclocked" && $inst ne "NULL" && [is_held $inst]} {
+      incr held
+      continue
+    }
+    if {$section eq "unconstrained" && $iterm ne "NULL"
+        && ([is_register_held $inst] || [fed_only_by_held $iterm])} {
+      incr fed
+      continue
+    }
+    lappend kept "$section $name/$pin"
+    continue
+  }
+  set section ""
+  lappend kept $line
+}
+puts "Registers behind gates that $mode holds closed: $held, endpoints fed only by them: $fed"
+set setup_text [string trim [join $kept "\n"]]
 if {$setup_text ne ""} {
   lappend failures "check_setup in $mode:\n$setup_text"
 }

@@ -144,7 +144,7 @@ def rail_drops(folder):
                     raise InputError("%s: unparsed row %d" % (path, rows + 2))
                 rows += 1
                 worst = drop if worst is None else max(worst, drop)
-                if row["Instance"] == place:
+                if row["Instance"].replace("\\", "") == place:
                     at_place = drop if at_place is None else max(at_place, drop)
         if worst is None:
             raise InputError("%s has no rows" % path)

@@ -403,8 +403,11 @@ and *Release 1.3*.
        cycles that the bench holds. About 3 ns remain for one gate and its
        wire.
      - minor
-     - The gate is placed at the west edge beside the register, and the
-       path is timed under the port budget, with the exception written in
-       the constraints notes.
+     - The gate is placed beside the register at the west edge (x = 40.3 um
+       in the release 1.3 layout), and the path from ``sample_valid`` is
+       timed under the port's 2.8 ns budget like any other input, so no
+       timing exception is needed. The flow's timing of the final layout
+       gives it +1.55 ns of setup at the slow corner and +0.63 ns of hold
+       at the fast corner (run record *Release 1.3*).
      - sign-off's slack check in every mode and corner; the latency
        figure of the ``workload`` run ("FIGURE latency_cycles 50")

@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``stap`` is a hard block of 2,385 x 1,590 um with an L-shaped footprint.
-The square of 397.5 um at its northeast corner is kept out for the chip's
+``stap`` is a hard block of 2,373 x 1,582 um with an L-shaped footprint.
+The square of 395.5 um at its northeast corner is kept out for the chip's
 sample-clock PLL, and the block holds no shape there. The block draws on
 Metal1 to TopMetal1 and leaves TopVia2 and TopMetal2 to the chip, whose
 TopMetal2 straps feed it at five supply pins a rail. It has two
@@ -18,23 +18,22 @@ The origin of the GDS, the LEF and the DEF is the die's southwest corner.
 ========  ======================================  =============
 Item      Corners (um)                            Size (um)
 ========  ======================================  =============
-Die       (0, 0) to (2,385, 1,590)                2,385 x 1,590
-Keep-out  (1,987.5, 1,192.5) to (2,385, 1,590)    397.5 x 397.5
+Die       (0, 0) to (2,373, 1,582)                2,373 x 1,582
+Keep-out  (1,977.5, 1,186.5) to (2,373, 1,582)    395.5 x 395.5
 ========  ======================================  =============
 
 Hand-off views
 --------------
 
-``make eco-views`` writes the hand-off views of release 1.2 into
-``build/eco/views``. It reads the ECO's final database and runs the layout
-tool once for the netlists, the abstract and the constraints, and once for
-each corner. The GDS comes from ``make eco-gds``, which merges the kit's
-cell and RAM layouts into the ECO's final DEF and adds density fill, and the
-hand-off folder holds it beside the other views. The views of release 1.2
-were built from a clean checkout of commit b370dc5. ``make views`` writes
-release 1.1's views into ``build/stap/views`` the same way. The LEF
-abstract of release 1.2 has release 1.1's pins and shapes, so the chip's
-floorplan does not change.
+``make views`` writes the hand-off views of release 1.3 into
+``build/stap/views``. It reads the final database and runs the layout tool
+once for the netlists, the abstract and the constraints, and once for each
+corner. The GDS comes from ``make gds``, which merges the kit's cell and RAM
+layouts into the final DEF and adds density fill, and the hand-off folder
+holds it beside the other views. The views of release 1.3 were built from a
+clean checkout of commit 933767f. Release 1.3 has a smaller outline than
+releases 1.1 and 1.2, and its pins and supply taps moved with it, so the
+chip's floorplan must take the new LEF abstract.
 
 =======================  ============================================  ==========================================================
 File                     Contents                                      What you do with it
@@ -93,7 +92,7 @@ Ports                                              Edge   Layer      Position
 ``mbist_mode``, ``mbist_done``, ``mbist_fail``
 ``epoch``                                          south  Metal2     below the correlators
 ``scan_in``, ``scan_out``                          south  Metal2     below each chain's ends
-``fabric_clk``, ``fabric_rst_n``, ``h*``, ``irq``  south  Metal2     below the keep-out, x 1,988 to 2,375
+``fabric_clk``, ``fabric_rst_n``, ``h*``, ``irq``  south  Metal2     below the keep-out, x 1,979 to 2,363
 ``VDD``, ``VSS``                                   top    TopMetal1  see Power below
 =================================================  =====  =========  ======================================
 
@@ -101,10 +100,10 @@ Power
 -----
 
 The block's grid has a Metal1 rail on every row and vertical TopMetal1
-straps 6 um wide. A ``VDD`` strap stands every 95.4 um from x = 47.7 um,
-and a ``VSS`` strap 47.7 um east of each. The RAMs have Metal5 straps of
+straps 6 um wide. A ``VDD`` strap stands every 94.92 um from x = 47.46 um,
+and a ``VSS`` strap 47.46 um east of each. The RAMs have Metal5 straps of
 their own that join TopMetal1. Below the keep-out the straps stop south of
-it, at y = 1,184 um at most.
+it.
 
 The chip feeds each rail at five taps. At each tap the block has a
 6 x 6 um pin on TopMetal1, and you drop TopVia2 onto it from a TopMetal2
@@ -113,11 +112,11 @@ strap of the chip.
 =====  ====================  ====================
 Tap    ``VDD`` pin (um)      ``VSS`` pin (um)
 =====  ====================  ====================
-1      (238.50, 397.50)      (286.20, 397.50)
-2      (1,192.50, 397.50)    (1,240.20, 397.50)
-3      (2,146.50, 397.50)    (2,194.20, 397.50)
-4      (715.50, 1,192.50)    (763.20, 1,192.50)
-5      (1,669.50, 1,192.50)  (1,717.20, 1,192.50)
+1      (237.30, 395.50)      (284.76, 395.50)
+2      (1,186.50, 395.50)    (1,233.96, 395.50)
+3      (2,135.70, 395.50)    (2,183.16, 395.50)
+4      (711.90, 1,186.50)    (759.36, 1,186.50)
+5      (1,661.10, 1,186.50)  (1,708.56, 1,186.50)
 =====  ====================  ====================
 
 Connect the chip's straps to these pins only, because the block's IR
@@ -127,18 +126,19 @@ the chip's grid down to the taps adds to it. TopMetal2's global density
 rule (TM2.c, 25%) is left to the chip, whose straps must meet it over the
 block's area too.
 
-The figures below come from the sign-off of release 1.2 (a clean-checkout
-``make signoff`` at commit b370dc5), and release 1.1 gave the same. Power is an estimate, because sign-off
-computes it at the typical corner only, from the activity of the bench's
-workload. ``doc/spares_ir.rst`` gives the places of the worst drops.
+The figures below come from the sign-off of release 1.3 (a clean-checkout
+``make signoff`` at commit 933767f). Power is an estimate, because
+sign-off computes it at the typical corner only, from the activity of the
+bench's workload. ``doc/spares_ir.rst`` gives the places of the worst
+drops.
 
 =======================================  ==================================
 Figure                                   Value
 =======================================  ==================================
-Power at the workload (estimate)         87.4 mW, about 73 mA at 1.2 V
-Power in memory BIST (estimate)          82.2 mW
-Static drop at the workload              0.56% on ``VDD``, 0.72% on ``VSS``
-Static drop at 1.25 times the workload   0.70% on ``VDD``, 0.90% on ``VSS``
+Power at the workload (estimate)         54.95 mW, about 46 mA at 1.2 V
+Power in memory BIST (estimate)          46.98 mW
+Static drop at the workload              0.39% on ``VDD``, 0.49% on ``VSS``
+Static drop at 1.25 times the workload   0.49% on ``VDD``, 0.62% on ``VSS``
 =======================================  ==================================
 
 Keep-out
@@ -190,11 +190,8 @@ Release  Clock           slow (ns)         typical (ns)      fast (ns)
 1.1      ``fabric_clk``  0.347             0.224             0.157
 =======  ==============  ================  ================  ================
 
-Release 1.2 has release 1.1's clock trees unchanged. Its models are written
-from a database read from the final DEF, which sign-off reads too, and that
-extraction gives the trees about 0.1 ns more latency than release 1.1's
-models, which were written from the router's own database. Use the release
-1.2 figures with the release 1.2 views.
+Release 1.3 has clock trees of its own, with a tree below each of its 240
+clock gates. Use the release 1.3 figures with the release 1.3 views.
 
 Port budgets
 ------------
@@ -283,15 +280,13 @@ Scan test
 
 The block has full scan on ``sg13g2_sdfrbpq_1`` flip-flops in eight chains,
 ``scan_in[i]`` to ``scan_out[i]``. The lengths below come from the scan
-stitch of the release-1.1 run, and release 1.2 keeps its chains. The two
-flip-flops that release 1.2 adds for the overrun interrupt join no chain and
-are held in reset while ``test_mode`` is 1.
+stitch of the release 1.3 run. Every flip-flop of the block, the overrun
+interrupt's two among them, is on a chain.
 
 ==========  ==============  =======
 Chains      Clock           Flops
 ==========  ==============  =======
-0, 2, 4, 6  ``core_clk``    1,684
-1, 3, 5     ``core_clk``    1,685
+0 to 6      ``core_clk``    1,687
 7           ``fabric_clk``  97
 ==========  ==============  =======
 
@@ -302,7 +297,10 @@ compute expected values.
 
 In ``test_mode`` the reset synchronizers are bypassed, so both resets act
 on the registers directly, and every RAM is disabled. The clock gates pass
-the clock while ``scan_en`` is high.
+the clock while ``scan_en`` is high. In capture, the gates of the RAM
+wrappers' read capture and BIST banks and of the BIST controller are open
+while ``test_mode`` is 1, and every other gate opens on its own enable, so
+a pattern must set an enable to capture into the registers behind it.
 
 A disabled RAM gives no known read data. In ``test_mode`` each RAM
 wrapper's capture register therefore loads a function of the RAM's

@@ -38,6 +38,9 @@ Run                        Stage         WNS     TNS     Hold    Overflow  DRC  
 `release_1_1`_             sign-off      0.170   0.000   0.045   152       0    2,508,740
 `eco_overrun_irq`_         eco final     0.163   0.000   0.047   --        0    2,508,740
 `release_1_2`_             sign-off      0.170   0.000   0.045   --        0    2,508,740
+`power_recovery`_          final         0.086   0.000   0.027   257       0    2,504,917
+`power_recovery`_          final         0.396   0.000   0.030   410       0    2,499,390
+`release_1_3`_             sign-off      0.411   0.000   0.055   410       0    2,499,390
 =========================  ============  ======  ======  ======  ========  ===  ===========
 
 The hold figure of ``place_first`` is at the slow corner with ideal clocks,
@@ -62,11 +65,17 @@ before the clock tree.
 .. _release_1_1: release_1_1.rst
 .. _eco_overrun_irq: eco_overrun_irq.rst
 .. _release_1_2: release_1_2.rst
+.. _power_recovery: power_recovery.rst
+.. _release_1_3: release_1_3.rst
+.. _power_breakdown: power_breakdown.rst
 
-The last whole sign-off run, that of release 1.2 and of release 1.1 rebuilt
-beside it, is recorded in `release_1_2 <release_1_2.rst>`_, the ECO that
-made release 1.2 in `eco_overrun_irq <eco_overrun_irq.rst>`_, and earlier
-runs in `release_1_1 <release_1_1.rst>`_, `release_1_0 <release_1_0.rst>`_, `signoff_fill <signoff_fill.rst>`_, `signoff_release <signoff_release.rst>`_ and `signoff_freeze <signoff_freeze.rst>`_. The mutant check's first
+The last whole sign-off run, that of release 1.3, is recorded in
+`release_1_3 <release_1_3.rst>`_, the power breakdown before it in
+`power_breakdown <power_breakdown.rst>`_ and the gating and its closure in
+`power_recovery <power_recovery.rst>`_. Earlier runs are in
+`release_1_2 <release_1_2.rst>`_, `eco_overrun_irq <eco_overrun_irq.rst>`_
+(the ECO that made release 1.2, whose scripts stand only in its own commit),
+`release_1_1 <release_1_1.rst>`_, `release_1_0 <release_1_0.rst>`_, `signoff_fill <signoff_fill.rst>`_, `signoff_release <signoff_release.rst>`_ and `signoff_freeze <signoff_freeze.rst>`_. The mutant check's first
 run and the bench's answer to its survivors are in `mutants_index <mutants_index.rst>`_.
 The density fill of the final GDS is recorded in `gds_fill <gds_fill.rst>`_, and the first
 keep-out check of the final GDS in `keepout_check <keepout_check.rst>`_. The memory bypass

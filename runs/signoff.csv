@@ -9,19 +9,19 @@ stap,bench_latency_spread_cycles,0
 stap,bench_sample_period_cycles,48
 stap,bench_stream_end_ns,392367
 stap,bench_stream_start_ns,264709
-stap,cell_area_um2,1.45665e+06
-stap,core_area_um2,3.77076e+06
-stap,die_area_um2,3.79215e+06
-stap,excepted_endpoints,34086
+stap,cell_area_um2,1.4473e+06
+stap,core_area_um2,3.73384e+06
+stap,die_area_um2,3.75409e+06
+stap,excepted_endpoints,34496
 stap,exceptions,16
-stap,hold_slack_ns,0.044718
+stap,hold_slack_ns,0.054816
 stap,max_delays_ns,67.777
 stap,period_ns,6.944
-stap,power_mw,87.3974
-stap,setup_slack_ns,0.169791
-stap,synth_cells,60446
-stap,timed_endpoints,101947
-stap,wire_length_um,5.13602e+06
+stap,power_mw,54.9511
+stap,setup_slack_ns,0.410737
+stap,synth_cells,56923
+stap,timed_endpoints,99492
+stap,wire_length_um,5.09845e+06
 stap_eco,bench_adapt_interval_cycles,4608
 stap_eco,bench_adapt_latency_cycles,1008
 stap_eco,bench_bist_end_ns,142543

@@ -26,7 +26,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
 .PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail \
-  spares cts decap route_global route_detail eco finish gds views signoff ci check-layers \
+  spares cts decap route_global route_detail eco finish gds views signoff ci ci-bench ci-flow check-layers \
   own-checks own-checks-bad check-layout check-spares check-decap check-clocks check-ir power-mbist \
   flow-ci design-checks timing check-floorplan check-floorplan-bad equivalence picture picture-final FORCE
 
@@ -347,11 +347,19 @@ signoff: gds views
 
 # Continuous integration: the locked limits, the design and its testbench,
 # the flow through the stitched placement, and the early sign-off of the
-# legalized placement
+# legalized placement. The sign-off's simulations (ci-bench) and the flow
+# with the own checks (ci-flow) read nothing of each other's, so they run
+# side by side; either failing fails the target. The flow's own targets
+# stay in order (-j1).
 ci:
-	signoff run signoff/stap.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci
-	$(MAKE) --no-print-directory check-activity check-extra flow-ci own-checks-bad
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-bench ci-flow
 	signoff run signoff/stap.toml --early $(BUILD)/place_detail.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
+
+ci-bench:
+	signoff run signoff/stap.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci
+
+ci-flow:
+	$(MAKE) --no-print-directory -j1 check-activity check-extra flow-ci own-checks-bad
 
 # Simulations of the layout's netlists
 include mk/netlist.mk

@@ -350,13 +350,16 @@ signoff: gds views
 # legalized placement. The sign-off's simulations (ci-bench) and the flow
 # with the own checks (ci-flow) read nothing of each other's, so they run
 # side by side; either failing fails the target. The flow's own targets
-# stay in order (-j1).
+# stay in order (-j1) on THREADS, and the sign-off's simulations take
+# CI_SIGNOFF_JOBS more, so that its builds and runs do not queue behind
+# each other.
+CI_SIGNOFF_JOBS ?= 8
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-bench ci-flow
 	signoff run signoff/stap.toml --early $(BUILD)/place_detail.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 ci-bench:
-	signoff run signoff/stap.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci
+	signoff run signoff/stap.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 check-activity check-extra flow-ci own-checks-bad

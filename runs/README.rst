@@ -41,6 +41,7 @@ Run                        Stage         WNS     TNS     Hold    Overflow  DRC  
 `power_recovery`_          final         0.086   0.000   0.027   257       0    2,504,917
 `power_recovery`_          final         0.396   0.000   0.030   410       0    2,499,390
 `release_1_3`_             sign-off      0.411   0.000   0.055   410       0    2,499,390
+`release_1_3`_ (89a944d)   sign-off      0.411   0.000   0.055   410       0    2,499,390
 =========================  ============  ======  ======  ======  ========  ===  ===========
 
 The hold figure of ``place_first`` is at the slow corner with ideal clocks,

@@ -128,3 +128,26 @@ picture-final`` drew ``doc/layout.png``. The spare page's script first
 failed on this run, because the worst ``VSS`` pin's name has escaped
 brackets in the drop table; it now compares names without the escapes, and
 its bad case still fails as it must.
+
+Second clean-checkout run
+-------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8``, without ``--record``, in a
+fresh clone of commit 89a944d placed beside the project's own checkout,
+with an empty build folder. Between 933767f and 89a944d only documents,
+records, the CI's design checks and order, the spare and IR page and the
+extra bench changed. The run rebuilt the layout from synthesis and took 99
+minutes::
+
+    PASS  slack        60 of 60 items passed, 932 s
+    OPEN  drc          3 of 4 items passed, 3652 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF OPEN stap (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, levels, faults
+
+The record check held the run to the 25 figures of the ``--record`` run at
+933767f, and all 25 matched. The open drc item is TM2.c again, tried once
+more with sign-off 1.6d. Every own check passed: BIST power 46.98 mW (0.85
+times the workload), decap 4.44%, ``core_clk`` skew 0.351 ns at the slow
+corner over 12,053 registers, ``MBIST_STATUS`` 0x1 with done set at core
+cycle 20,503, and the reset, scan, activity and extra-bench checks.

@@ -19,12 +19,14 @@ top_supply_layer = "TopMetal1"
 [decks]
 density = true
 
-# Clocks by mode. Scan shift drives both clock ports at 25 MHz.
+# Clocks by mode. The core clock is rated at 160 MHz, a faster grade than the
+# chip's 144 MHz, with setup uncertainty at 3% of the period. Scan shift drives
+# both clock ports at 25 MHz.
 [[timing.clock]]
 name = "core_clk"
 modes = ["func", "mbist"]
-period_ns = 6.944
-uncertainty_ns = [0.05, 0.209]
+period_ns = 6.25
+uncertainty_ns = [0.05, 0.188]
 
 [[timing.clock]]
 name = "fabric_clk"
@@ -114,9 +116,9 @@ max = 1152
 figure = "bench_adapt_interval_cycles"
 max = 4608
 
-# Outline at RTL freeze: the frozen netlist's standard cells after the scan
-# swap, at 52% of the area left by the macros, their halos and the keep-out,
-# give a die of 2,385 x 1,590 um with a keep-out of 397.5 um square.
+# The chip reserves the block a die of 2,385 x 1,590 um with a keep-out of
+# 397.5 um square. Each RTL freeze derives its outline at 52% of the area left
+# by the macros, their halos and the keep-out, and that outline must fit here.
 [[goal]]
 figure = "die_area_um2"
 max = 3792150

@@ -2,6 +2,9 @@
 
 BUILD ?= build/stap
 THREADS ?= 4
+# The functional core period of the 160 MHz grade, for the benches that take
+# it as +period_ns; the constraints and design.json give it too
+CORE_PERIOD_NS := 6.25
 SIGNOFF_JOBS ?= $(THREADS)
 ROUTE_THREADS ?= $(THREADS)
 EQUIVALENCE_WALL ?= 1800

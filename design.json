@@ -40,8 +40,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 6.944,
-      "target_ns": 6.944
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "fabric_clk",
@@ -73,18 +73,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=overload",
-      "+test=sweep",
-      "+test=mbist",
-      "+test=update_reset",
-      "+test=overrun",
-      "+test=registers",
-      "+test=resets",
-      "+test=random_resets +seed=1",
-      "+test=random_resets +seed=2",
-      "+test=meetings",
-      "+test=overrun_irq"
+      "+test=workload +period_ns=6.25",
+      "+test=overload +period_ns=6.25",
+      "+test=sweep +period_ns=6.25",
+      "+test=mbist +period_ns=6.25",
+      "+test=update_reset +period_ns=6.25",
+      "+test=overrun +period_ns=6.25",
+      "+test=registers +period_ns=6.25",
+      "+test=resets +period_ns=6.25",
+      "+test=random_resets +seed=1 +period_ns=6.25",
+      "+test=random_resets +seed=2 +period_ns=6.25",
+      "+test=meetings +period_ns=6.25",
+      "+test=overrun_irq +period_ns=6.25"
     ],
     "timescale": "1ns/1ps"
   },

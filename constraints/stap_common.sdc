@@ -1,5 +1,13 @@
 # STAP clocks and port budgets
 
+# The functional core period of the 160 MHz grade. func, mbist and the layout
+# mode run core_clk at it, and the budgets of the BIST status and scan ports
+# derive from it in every mode, shift included.
+set func_core_period 6.25
+if {$mode ne "shift" && $core_period != $func_core_period} {
+  error "core_clk runs at $core_period ns in $mode, not at the functional $func_core_period ns"
+}
+
 # Clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
@@ -68,10 +76,10 @@ set_output_delay {*}$fabric_outside -min 0.0 [get_ports irq]
 
 # Memory BIST status
 # The chip's test controller polls mbist_done and mbist_fail as levels after
-# the test has run, so half the functional core period (3.472 ns) outside the
-# block is ample in every mode.
+# the test has run, so half the functional core period (3.125 ns at 6.25 ns)
+# outside the block is ample in every mode.
 set bist_outputs [get_ports {mbist_done mbist_fail}]
-set_output_delay {*}$core_outside -max 3.472 $bist_outputs
+set_output_delay {*}$core_outside -max [expr {$func_core_period / 2}] $bist_outputs
 set_output_delay {*}$core_outside -min 0.0 $bist_outputs
 
 # Mode inputs
@@ -83,12 +91,12 @@ set_input_delay {*}$core_outside -min 0.0 $mode_inputs
 
 # Scan ports
 # Outside shift the scan ports carry nothing that the chip uses, so they get a
-# quarter of the functional core period (1.736 ns) there. Their paths stay
-# timed without a false path.
+# quarter of the functional core period (1.5625 ns at 6.25 ns) there. Their
+# paths stay timed without a false path.
 if {$mode eq "shift"} {
   set scan_budget 10.0
 } else {
-  set scan_budget 1.736
+  set scan_budget [expr {$func_core_period / 4}]
 }
 
 # Scan enable, timed in shift for both shift and capture

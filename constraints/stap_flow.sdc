@@ -3,9 +3,9 @@
 # Layout repairs every mode at once: the functional periods with mbist_mode
 # and scan_en left free, so that BIST and scan paths are repaired too.
 set mode flow
-set core_period 6.944
+set core_period 6.25
 set fabric_period 20.833
-set core_setup_uncertainty 0.209
+set core_setup_uncertainty 0.188
 set fabric_setup_uncertainty 0.625
 
 source constraints/stap_common.sdc

@@ -163,7 +163,7 @@ Clocks
 ==============  ======================  ===========
 Clock           ``func`` and ``mbist``  ``shift``
 ==============  ======================  ===========
-``core_clk``    6.944 ns (144 MHz)      40 ns
+``core_clk``    6.25 ns (160 MHz)       40 ns
 ``fabric_clk``  20.833 ns (48 MHz)      40 ns
 ==============  ======================  ===========
 
@@ -213,11 +213,11 @@ Ports                                          Clock           Direction        
 ``hsel``, ``haddr``, ``htrans``, ``hwrite``,   ``fabric_clk``  input                   10
 ``hsize``, ``hwdata``, ``hready``
 ``hrdata``, ``hreadyout``, ``hresp``, ``irq``  ``fabric_clk``  output                  10
-``mbist_done``, ``mbist_fail``                 ``core_clk``    output                  3.472
+``mbist_done``, ``mbist_fail``                 ``core_clk``    output                  3.125
 ``test_mode``, ``mbist_mode``                  ``core_clk``    input                   10, static
 ``scan_en``                                    both            input                   10 in ``shift``, else held low
-``scan_in[6:0]``, ``scan_out[6:0]``            ``core_clk``    input, output           10 in ``shift``, else 1.736
-``scan_in[7]``, ``scan_out[7]``                ``fabric_clk``  input, output           10 in ``shift``, else 1.736
+``scan_in[6:0]``, ``scan_out[6:0]``            ``core_clk``    input, output           10 in ``shift``, else 1.5625
+``scan_in[7]``, ``scan_out[7]``                ``fabric_clk``  input, output           10 in ``shift``, else 1.5625
 ``core_rst_n``, ``fabric_rst_n``               own clock       input                   asynchronous
 =============================================  ==============  ======================  ==============================
 
@@ -325,9 +325,9 @@ and ``mbist_mode`` at 0 as constants, and drive chain 7 from
 ``fabric_clk``. ``scan_en`` is buffered inside the block, so the chip
 drives a single input.
 
-In ``mbist``, ``core_clk`` runs at 144 MHz, as in ``func``. Hold
+In ``mbist``, ``core_clk`` runs at 160 MHz, as in ``func``. Hold
 ``mbist_mode`` at 1 and ``test_mode`` and ``scan_en`` at 0 as constants.
 ``mbist_done`` and ``mbist_fail`` are levels. You can sample them once
-``mbist_done`` is high, or time them with their 3.472 ns budget.
+``mbist_done`` is high, or time them with their 3.125 ns budget.
 ``fabric_clk`` and the AHB port work as in ``func``, so ``MBIST_STATUS``
 can be read.

@@ -505,7 +505,7 @@ Clocks, resets and modes
 ==================  ===================================================================
 Name                Value
 ==================  ===================================================================
-``core_clk``        6.944 ns (144 MHz) in ``func`` and ``mbist``, 40 ns in ``shift``
+``core_clk``        6.25 ns (160 MHz) in ``func`` and ``mbist``, 40 ns in ``shift``
 ``fabric_clk``      20.833 ns (48 MHz) in ``func`` and ``mbist``, 40 ns in ``shift``
 ``core_rst_n``      active low, asserted asynchronously, released by two flip-flops
 ``fabric_rst_n``    as ``core_rst_n``, in the fabric domain

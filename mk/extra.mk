@@ -14,7 +14,7 @@ define extra_run
 	@mkdir -p $(EXTRA_SIM)
 	@echo "extra: $(1) ($(strip $(3)))"
 	@{ timeout $(EXTRA_WALL) $(SIMULATE) -DFUNCTIONAL $(addprefix -v ,$(CELL_MODELS)) $(RAM_MODELS) $(2) \
-	  $(EXTRA_BENCH) --top extra_tb $(3) +period_ns=6.944; \
+	  $(EXTRA_BENCH) --top extra_tb $(3) +period_ns=$(CORE_PERIOD_NS); \
 	  echo "simulator exit $$?"; } > $(EXTRA_SIM)/$(1).log 2>&1
 endef
 

@@ -52,24 +52,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan"
 
-# Ports and modes that the limits leave open
+# Ports and modes that the limits leave open. The scan ports outside shift
+# get a quarter of the functional core period (6.25 ns) and the BIST status
+# outputs half of it, as constraints/stap_common.sdc derives them.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 1.736]
+input_ns = [0.0, 1.5625]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "mbist"]
-output_ns = [0.0, 1.736]
+output_ns = [0.0, 1.5625]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "mbist_*"
-output_ns = [0.0, 3.472]
+output_ns = [0.0, 3.125]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -156,8 +158,8 @@ what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]"]
 reason = "only word transfers are legal, and a sequential transfer is handled as a non-sequential one"
 
-# Release 1.3 draws at most 15% less than release 1.2's 87.4 mW at the
-# sustained workload
+# The block draws at least 15% less than release 1.2's 87.4 mW at the
+# sustained workload, now with core_clk at 160 MHz
 [[goal]]
 figure = "power_mw"
 max = 74.3

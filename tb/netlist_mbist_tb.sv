@@ -3,7 +3,7 @@
 
 module netlist_mbist_tb;
 
-  localparam realtime CORE_PERIOD = 6.944;
+  localparam realtime CORE_PERIOD = 6.25;
   localparam realtime FABRIC_PERIOD = 20.833;
   localparam realtime FABRIC_START = 5.1;
   localparam realtime RESET_START = 50.0;

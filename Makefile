@@ -374,3 +374,4 @@ include mk/views.mk
 include mk/activity.mk
 include mk/extra.mk
 include mk/power.mk
+include mk/grade.mk

@@ -1,0 +1,1 @@
+s/sample_accept <= accept;/sample_accept <= 1'b0;/

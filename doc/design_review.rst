@@ -411,3 +411,107 @@ and *Release 1.3*.
        at the fast corner (run record *Release 1.3*).
      - sign-off's slack check in every mode and corner; the latency
        figure of the ``workload`` run ("FIGURE latency_cycles 50")
+
+160 MHz speed grade
+-------------------
+
+Release 1.4 rates release 1.3's block at 160 MHz for a faster grade of the
+chip, with ``core_clk`` at 6.25 ns in ``func`` and ``mbist``. The plan adds
+designed clock skew at the RAMs, derives the constraints from the new period
+and re-times the RTL without changing any cycle figure. The plan was
+reviewed against the requirements and against release 1.3's RTL,
+constraints, clock tree script, testbench and run records, and each finding
+below is fixed in the plan. The last column names what covers each finding,
+not its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SPD-1
+     - The die area is locked, and at 52% utilization it leaves 19,555 um2
+       of cell area over release 1.3's netlist, about 308 scan flops. One
+       more register level in the engine's four multipliers (220 flops) and
+       in the complex product of each lane (192 flops) needs 26,164 um2.
+       The 52% outline would then exceed the die-area limit, or, held at
+       the limit, the utilization would be 52.28% and the floorplan check
+       would fail.
+     - serious
+     - The area budget is stated first. The RTL is synthesized and placed
+       at 6.25 ns and measured before it changes, and fixes that add no
+       register come first. If the 52% outline still exceeds the die-area
+       limit, the utilization stays at 52% and the miss is listed against
+       the die area.
+     - The run record of the RTL synthesized and placed at 6.25 ns, with
+       its cell area beside release 1.3's, and the run record of the fixes
+       without new registers; ``make check-floorplan`` on the frozen
+       outline; the die area in ``tb/pending`` if the 52% outline exceeds
+       the limit
+   * - SPD-2
+     - The locked testbench fixes more than the latency from the sample
+       port: the epoch copy edge, each NCO's phase load on the take edge,
+       the edges at which phase writes act, and a difference of exactly
+       1,008 between ``SWAP_CYCLE`` and ``SNAP_CYCLE``. The carrier NCO's
+       phase adder had +0.43 ns of slack as placed at 144 MHz, which comes
+       to about -0.24 ns at 6.25 ns. A register on its sum moves the phase
+       load to edge 51. An epoch sampled at edge 49 then copies the old
+       phase, and the bench's latency of 50 fails although the sample path
+       is unchanged.
+     - serious
+     - The specification lists every edge that the bench observes, and
+       every re-timing keeps them. The NCOs are re-timed by computing the
+       next phase ahead of the take, or through a multicycle path that is
+       proven.
+     - The table of bench-visible edges (specification, Bench-visible
+       edges); every run of ``stap_tb`` at 6.25 ns in sign-off's bench
+       check, ``+test=meetings``, ``+test=registers`` and
+       ``+test=workload`` in particular
+   * - SPD-3
+     - The budgets derived from 6.944 ns also stood in sign-off's
+       configuration (1.736 ns for the scan ports and 3.472 ns for
+       ``mbist_done`` and ``mbist_fail``), and 6.944 ns in
+       ``design.json``, the netlist benches and two make files. With the
+       constraints at 1.5625 ns and the configuration at 1.736 ns,
+       sign-off's constraint check fails.
+     - minor
+     - The constraints and the configuration change together, and every
+       use of the period changes in one commit.
+     - The commit that moves ``core_clk`` to 6.25 ns; sign-off's
+       constraint check (``sdc``) in every mode
+   * - SPD-4
+     - The minimum of ``fabric_rst_n``, four core periods, was given as
+       27.8 ns. Derived again at 6.25 ns it reads 25.0 ns, only 3.6
+       cycles for a chip that runs the block at 144 MHz.
+     - minor
+     - Reset minimums are given in cycles of the named clock or as the
+       longer figure of the two grades, and the interrupt delay table
+       gives both grades.
+     - The reset minimums in cycles (specification, Minimum reset
+       lengths); the interrupt delay table in both grades (interface,
+       Interrupt); ``make check-reset-x``, whose netlist run holds
+       ``fabric_rst_n`` low for exactly four core cycles; ``make
+       check-grade-144``, which runs ``+test=resets`` at 6.944 ns
+   * - SPD-5
+     - In release 1.3 eight of the sixteen read capture branches already
+       reach their edge about 0.35 ns before their RAM's clock pin. A lead
+       of 0.4 to 0.6 ns for the RAM pin, built from more delay buffers
+       ahead of the capture gates, leaves 0.33 to 0.42 ns at the fast
+       corner. Scan shift into the first capture flop of each group offers
+       about 0.20 ns, so hold fails by 0.07 to 0.16 ns, and the capture
+       gate's enable from ``access_q`` fails the same way.
+     - serious
+     - The skew is given for each RAM against release 1.3's tree and is
+       built by advancing the RAM's clock pins, not by delaying the capture
+       branch. Hold is checked at the fast corner in ``shift`` on the 768
+       capture registers and on the capture gates' enables.
+     - ``flow/macro_clocks.tcl``, which feeds each RAM's clock pins from a
+       buffer of their own on an earlier net of the tree and reports each
+       RAM's lead in the clock tree stage's log ("Macro lead"), with no
+       delay buffer ahead of the capture gates; hold at the fast corner in
+       ``shift`` on the 768 capture registers and the gate enables,
+       recorded in the run record of the fixes without new registers

@@ -246,8 +246,10 @@ value of the mode in the chip's timing of that mode.
 
 Both resets are asserted asynchronously and released through two
 flip-flops of their own clock. ``core_rst_n`` must stay low for at least
-four ``fabric_clk`` periods (83.3 ns) and ``fabric_rst_n`` for at least
-four ``core_clk`` periods (27.8 ns).
+four ``fabric_clk`` cycles (83.3 ns) and ``fabric_rst_n`` for at least
+four ``core_clk`` cycles. Give it 27.8 ns, four cycles of the 144 MHz grade,
+if the chip may run either grade, because four cycles at 160 MHz (25.0 ns)
+are too short at 144 MHz.
 
 Memory BIST
 -----------

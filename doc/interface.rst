@@ -3,11 +3,14 @@ STAP receiver interface
 
 This is what you see at the ports and registers of ``stap``. The function
 behind them and the number formats are in the *STAP receiver specification*.
-It describes release 1.3. Release 1.2 added the overrun interrupt (bit 8 of
-``IRQ_STATUS`` and ``IRQ_ENABLE``) to release 1.1, and release 1.3 is a new
-layout of release 1.2's function with lower power. Releases 1.2 and 1.3 have
-the same ports, registers and behaviour at the ports, so firmware written
-for release 1.2 runs unchanged on release 1.3.
+It describes release 1.4, which is release 1.3 rated for a 160 MHz core
+clock. Release 1.2 added the overrun interrupt (bit 8 of ``IRQ_STATUS`` and
+``IRQ_ENABLE``) to release 1.1, and release 1.3 is a new layout of release
+1.2's function with lower power. Releases 1.2, 1.3 and 1.4 have the same
+ports, registers and behaviour at the ports, counted in clock cycles, so
+firmware written for release 1.2 runs unchanged on release 1.4. Release 1.4
+also runs in the 144 MHz grade, and where a delay in nanoseconds depends on
+the grade, this text gives both.
 
 Ports
 -----
@@ -15,7 +18,7 @@ Ports
 =====================  =====  ======  ============  ==========================================
 Port                   Dir    Width   Clock         Function
 =====================  =====  ======  ============  ==========================================
-``core_clk``           in     1                     core clock, 144 MHz
+``core_clk``           in     1                     core clock, 160 MHz (144 MHz in the slower grade)
 ``core_rst_n``         in     1       async         core reset, active low
 ``fabric_clk``         in     1                     AHB clock, 48 MHz
 ``fabric_rst_n``       in     1       async         AHB reset, active low
@@ -98,7 +101,7 @@ Offset  Name                Type  Reset        Fields
 ======  ==================  ====  ===========  ==============================================
 
 Bit 8 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` is the overrun interrupt of
-releases 1.2 and 1.3. Release 1.1 reads it as 0 and ignores writes to it.
+releases 1.2 to 1.4. Release 1.1 reads it as 0 and ignores writes to it.
 ``IRQ_STATUS`` bit 8 is set in the cycle of every dropped sample, by the
 event that sets ``STATUS.overrun`` and counts ``OVERRUN_COUNT``, and it is
 still set once the count has saturated. Writing 1 clears it.
@@ -172,33 +175,33 @@ edge 5 of the write (section Phase writes of the *STAP receiver
 specification* counts these edges).
 
 Counted from the core edge at which the bit changes, the level register
-follows one core period (6.944 ns) later. The first synchronizer stage
-samples the level at the next ``fabric_clk`` edge, which comes more than 0
-and at most one fabric period (20.833 ns) later, depending on the phase of
-the two clocks, and ``irq`` changes two fabric edges after that. A
-``fabric_clk`` edge inside the first stage's setup and hold window can miss
-the change, and the next edge, one fabric period later, takes it. The delay
-is the same for every bit, for a set and for a clear, and for a change of
-``IRQ_ENABLE``:
+follows one core period later (6.25 ns at 160 MHz, 6.944 ns at 144 MHz). The
+first synchronizer stage samples the level at the next ``fabric_clk`` edge,
+which comes more than 0 and at most one fabric period (20.833 ns) later,
+depending on the phase of the two clocks, and ``irq`` changes two fabric
+edges after that. A ``fabric_clk`` edge inside the first stage's setup and
+hold window can miss the change, and the next edge, one fabric period later,
+takes it. The delay is the same for every bit, for a set and for a clear,
+and for a change of ``IRQ_ENABLE``:
 
-====================================  ===============  ===============  ================
-Counted from                          Least            Most             Most, first
-                                                                        stage misses
-====================================  ===============  ===============  ================
-the core edge at which the bit or     48.6 ns          69.4 ns          90.3 ns
-its enable changes                    (2.33 cycles)    (3.33 cycles)    (4.33 cycles)
-the core edge of the event            55.6 ns          76.4 ns          97.2 ns
-                                      (2.67 cycles)    (3.67 cycles)    (4.67 cycles)
-====================================  ===============  ===============  ================
+=============================  ========================  ==================  ========  ========
+Counted from the core edge of  Case                      Cycles              144 MHz   160 MHz
+=============================  ========================  ==================  ========  ========
+the change of bit or enable    least                     2 fabric + 1 core   48.6 ns   47.9 ns
+the change of bit or enable    most                      3 fabric + 1 core   69.4 ns   68.8 ns
+the change of bit or enable    most, first stage misses  4 fabric + 1 core   90.3 ns   89.6 ns
+the event                      least                     2 fabric + 2 core   55.6 ns   54.2 ns
+the event                      most                      3 fabric + 2 core   76.4 ns   75.0 ns
+the event                      most, first stage misses  4 fabric + 2 core   97.2 ns   95.8 ns
+=============================  ========================  ==================  ========  ========
 
-The cycles are ``fabric_clk`` cycles. The least delay is two fabric periods
-and one core period (41.7 + 6.9 ns), and each further column adds one fabric
-period. Simulation has no setup window, so a bench sees at most the middle
-column. The ``overrun_irq`` bench run measures the delay from ``IRQ_STATUS``
-bit 8 at several phases of the clocks and prints the range it saw ("irq
-delay: ... fabric cycles after IRQ_STATUS bit 8 sets"). It checks 2 to 3
-fabric cycles from the level register, which is the same range one core
-period later.
+The least delay is two fabric periods (41.7 ns) and one core period, and
+each further case adds one fabric period. Simulation has no setup window,
+so a bench sees at most the second case. The ``overrun_irq`` bench run
+measures the delay from ``IRQ_STATUS`` bit 8 at several phases of the clocks
+and prints the range it saw ("irq delay: ... fabric cycles after IRQ_STATUS
+bit 8 sets"). It checks 2 to 3 fabric cycles from the level register, which
+is the same range one core period later.
 
 After you clear a bit or change ``IRQ_ENABLE``, ``irq`` has followed before
 the response of your write ends. The acknowledgement of the write leaves
@@ -211,19 +214,19 @@ follows from the stages, and no bench run checks it.
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ID`` reads 0x53544150 in releases 1.1, 1.2 and 1.3, and the block has no
+``ID`` reads 0x53544150 in releases 1.1 to 1.4, and the block has no
 revision field. Probe bit 8 of ``IRQ_ENABLE`` to find out whether the block
 has the overrun interrupt:
 
 1. Write 0x100 to ``IRQ_STATUS``, which clears bit 8 alone.
 2. Write your current enables to ``IRQ_ENABLE`` with bit 8 set.
-3. Read ``IRQ_ENABLE``. Bit 8 reads 1 on releases 1.2 and 1.3 and 0 on
+3. Read ``IRQ_ENABLE``. Bit 8 reads 1 on releases 1.2 to 1.4 and 0 on
    release 1.1.
 4. Write your enables back to ``IRQ_ENABLE``.
 
-The probe does not tell release 1.2 from release 1.3, because their register
-maps and reset values are the same, and nothing that firmware reads
-differs between them.
+The probe does not tell releases 1.2, 1.3 and 1.4 apart, because their
+register maps and reset values are the same, and nothing that firmware
+reads differs between them.
 
 The probe changes none of bits 7..0, and bit 8 of ``IRQ_STATUS`` is clear
 when its enable is set, so the probe raises no interrupt of its own. A

@@ -2,27 +2,34 @@ STAP receiver specification
 ===========================
 
 The ``stap`` block is a four-link space-time adaptive ranging receiver in IHP
-SG13G2. Seven array elements are sampled every 48 cycles of a 144 MHz core
-clock. Each element feeds a three-deep tap line, which gives a 21-entry
-snapshot vector. Two beamformer lanes form one output sample per link per
-sample period from 21 complex weights, and each link's correlator wipes off
-carrier, despreads the code and accumulates early, prompt and late products.
-A weight engine runs a recursive least-squares (RLS) update of each link's
-inverse covariance and weights in turn, so every link gets new weights every
-4,608 cycles. Firmware reaches the block through a 32-bit AHB-Lite slave on an
-asynchronous 48 MHz fabric clock.
+SG13G2. Seven array elements are sampled every 48 cycles of a 160 MHz core
+clock, 3.33 Msample/s (3.0 Msample/s in the 144 MHz grade). Each element
+feeds a three-deep tap line, which gives a 21-entry snapshot vector. Two
+beamformer lanes form one output sample per link per sample period from 21
+complex weights, and each link's correlator wipes off carrier, despreads the
+code and accumulates early, prompt and late products. A weight engine runs a
+recursive least-squares (RLS) update of each link's inverse covariance and
+weights in turn, so every link gets new weights every 4,608 cycles. Firmware
+reaches the block through a 32-bit AHB-Lite slave on an asynchronous 48 MHz
+fabric clock.
 
 The ports and registers are given in the *STAP receiver interface*. The
 reference model in ``model/stap_model.py`` implements every formula given
 here bit for bit.
 
-This text describes release 1.3. Release 1.2 added an overrun interrupt (bit
-8 of ``IRQ_STATUS`` and ``IRQ_ENABLE``) to release 1.1 as a metal-only change
-of release 1.1's layout. Release 1.3 has the same function as release 1.2,
-with the interrupt written as ordinary RTL, in a new layout. It gates the
-clocks of registers that load in few cycles to lower the power (section
-Power). Where a reader of release 1.1 or 1.2 needs a difference, the text
-names the release.
+This text describes release 1.4, which is release 1.3 rated for a core clock
+of 160 MHz (6.25 ns) for a faster grade of the chip. It has release 1.3's
+function, ports and registers, and the same cycle timing at the ports, and
+it still runs in the 144 MHz grade (6.944 ns). Every figure in cycles holds
+in both grades. Where a figure in nanoseconds or the sample rate differs,
+the text gives both.
+
+Release 1.2 added an overrun interrupt (bit 8 of ``IRQ_STATUS`` and
+``IRQ_ENABLE``) to release 1.1 as a metal-only change of release 1.1's
+layout. Release 1.3 has the same function as release 1.2, with the interrupt
+written as ordinary RTL, in a new layout. It gates the clocks of registers
+that load in few cycles to lower the power (section Power). Where a reader
+of release 1.1 or 1.2 needs a difference, the text names the release.
 
 Block parameters
 ----------------
@@ -233,8 +240,9 @@ earlier.
 Edge 1 is exact in simulation. On silicon a ``core_clk`` edge inside the
 setup and hold window of the first synchronizer stage may miss the request,
 so every edge above can come one core cycle later. Edge 16 therefore falls
-125 to 132 ns after the ``fabric_clk`` edge that ends the address phase, and
-up to 139 ns when the first stage misses. The response of the write ends at
+114.6 to 120.8 ns after the ``fabric_clk`` edge that ends the address phase
+at 160 MHz (125.0 to 131.9 ns at 144 MHz), and up to 127.1 ns (138.9 ns)
+when the first stage misses. The response of the write ends at
 edge 19 at the earliest, because the acknowledgement crosses back through
 three ``fabric_clk`` stages, so every take after the response uses the
 written phase.
@@ -506,6 +514,7 @@ Clocks, resets and modes
 Name                Value
 ==================  ===================================================================
 ``core_clk``        6.25 ns (160 MHz) in ``func`` and ``mbist``, 40 ns in ``shift``
+                    (6.944 ns in ``func`` and ``mbist`` of the 144 MHz grade)
 ``fabric_clk``      20.833 ns (48 MHz) in ``func`` and ``mbist``, 40 ns in ``shift``
 ``core_rst_n``      active low, asserted asynchronously, released by two flip-flops
 ``fabric_rst_n``    as ``core_rst_n``, in the fabric domain
@@ -555,18 +564,124 @@ Minimum reset lengths
 
 A reset must last until the other domain has seen its ready level fall and
 the toggles have settled: three stages of the other clock, one for the
-synchronizer's uncertainty and margin. ``core_rst_n`` must be low for at
-least 4 ``fabric_clk`` periods (83.3 ns). ``fabric_rst_n`` must be low for at
-least 4 ``core_clk`` periods (27.8 ns). Both cover their own domain's
-release, which needs only the asynchronous assertion.
+synchronizer's uncertainty and margin. The minimums are therefore counted
+in cycles of the other domain's clock:
+
+==================  ==========================  ==========================
+Reset               Low for at least            In nanoseconds
+==================  ==========================  ==========================
+``core_rst_n``      four ``fabric_clk`` cycles  83.3 ns
+``fabric_rst_n``    four ``core_clk`` cycles    27.8 ns
+==================  ==========================  ==========================
+
+The 27.8 ns of ``fabric_rst_n`` are four cycles of the 144 MHz grade, the
+longer figure, so they hold in both grades. Four cycles at 160 MHz are only
+25.0 ns, which is 3.6 cycles for a chip that runs the block at 144 MHz.
+Both minimums cover their own domain's release, which needs only the
+asynchronous assertion.
+
+Bench-visible edges
+-------------------
+
+The locked testbench checks more edges than the cycle figures of the
+requirements. Any change of the pipelining, for example a re-timing for the
+160 MHz period, must keep every edge in the table below. Edge 0 of a sample
+is the edge at which ``sample_valid`` is sampled high. A write counts its
+edges from edge 1 as in Phase writes. Edge 1 of a read is the first
+``core_clk`` edge after the ``fabric_clk`` edge that ends its address phase,
+one fabric cycle earlier than for a write. Edge 0 after a core reset is the
+first ``core_clk`` edge after ``core_rst_n`` rises. Where a row names a
+section, that section gives the rule in full.
+
+=========================  ==================================================  ===================================
+Event                      Edge                                                Testbench run
+=========================  ==================================================  ===================================
+sample accepted            edge 0 at least 48 edges after edge 0 of the last   ``overrun``, ``registers``
+                           accepted sample (Sample input and tap line)
+take                       edge 50 of the sample, for every link and weight    ``workload``, "FIGURE
+                           set (Sample-period schedule)                        latency_cycles 50" and "FIGURE
+                                                                               latency_spread_cycles 0"
+NCO phase advance          edge 50 of the sample, the take edge itself, in     ``workload``, through the epoch
+                           the carrier and the code NCO of every link          copies
+epoch copy                 edge *t* + 2 after ``epoch`` is sampled at edge     ``workload``, ``meetings``
+                           *t*, holding every take up to edge *t* + 1 (Epoch)
+``CARRIER_PHASE`` write    loads at edge 6 of the write, so takes and epoch    ``meetings``, "carrier phase write
+                           copies at edge 7 or later use it (Phase writes)     meets a take" and "epoch meets a
+                                                                               CARRIER_PHASE write"
+``CODE_PHASE`` write       loads at edge 15 of the write, so takes and epoch   ``meetings``, "code phase write
+                           copies at edge 16 or later use it (Phase writes)    meets a take" and "epoch meets a
+                                                                               CODE_PHASE write"; ``registers``,
+                                                                               "phase writes"
+``CODE_LENGTH`` write      a take at edge 13 of the write or earlier uses the  ``registers``, "length writes near
+                           old length, and one 10 or more edges after the      a take"
+                           response ends uses the new length
+global register write      ``STATUS`` and ``IRQ_STATUS`` clear at edge 5 of    ``overrun_irq``, "drop meets a
+                           the write                                           STATUS clear" and "drop meets an
+                                                                               IRQ_STATUS clear"
+register read              returns a change made at edge 5 of the read or      ``meetings``, "epoch meets an
+                           earlier, and the old value for one at edge 6 or     EPOCH_CODE_PHASE read" and
+                           later                                               "SNAP_CYCLE or SWAP_CYCLE read
+                                                                               meets an update"
+overrun bit                ``IRQ_STATUS`` bit 8 and ``STATUS.overrun`` set at  ``overrun_irq``, "drop meets a
+                           edge 1 of the dropped sample, and a clear at the    STATUS clear" and "drop meets an
+                           same edge leaves them set                           IRQ_STATUS clear"
+``irq``                    rises 2 to 3 ``fabric_clk`` cycles after the        ``overrun_irq``, "irq delay";
+                           level register, which follows ``IRQ_STATUS`` by     ``registers``
+                           one core edge, and follows a write of
+                           ``IRQ_ENABLE`` or ``IRQ_STATUS`` within 6
+                           ``fabric_clk`` edges after its response
+dump and update bits       edge 51 of the sample whose take wraps the code,    ``meetings``, "dump meets an
+                           and edge 2 of the swap sample (section Interrupt    IRQ_STATUS clear", which checks
+                           of the *STAP receiver interface*)                   only the order against the clear
+``SNAP_CYCLE``             loads at edge 1 of the snapshot sample, holding     ``meetings``, "SNAP_CYCLE or
+                           ``CYCLE`` as it stands between edges 0 and 1        SWAP_CYCLE read meets an update";
+                                                                               ``workload``
+``SWAP_CYCLE``             loads in the same way at edge 1 of the first        ``meetings``, ``workload``
+                           sample that uses the new weights
+swap sample                21 samples after the snapshot sample, so with a     ``registers``, "first update of
+                           sample every 48 cycles ``SWAP_CYCLE - SNAP_CYCLE``  every link"; ``meetings``;
+                           is exactly 1,008 (Schedule)                         ``workload``
+snapshot sample            sample 24 (4\ *k* + *l*) for update *k* of link     ``meetings``, ``workload``
+                           *l*, counting from the first sample after the
+                           enabling ``CTRL`` write, so successive snapshots
+                           are 1,152 cycles apart (Schedule)
+``UPDATE_COUNT``           odd for a read that starts at edge 985 of the       ``sweep``, "straddles the first
+                           snapshot sample, and odd until the copy after the   shadow write" and "straddles the
+                           swap ends                                           copy after the swap"
+``CYCLE``                  one count at each edge, holding *n* - 8 to *n* + 2  ``registers``, ``workload``
+                           after edge *n* counted from the core reset
+first sample after reset   accepted at edge 10 after the core reset            ``overrun``, "samples during a
+                                                                               core reset"
+``mbist_done``             high 20,480 to 21,000 edges after the core reset    ``mbist``
+slave in a fabric reset    ``hreadyout`` high, ``hresp`` OKAY and ``irq`` low  every run
+                           at once when ``fabric_rst_n`` falls
+transfer in a core reset   ERROR when ``core_rst_n`` falls less than two       ``resets``, ``random_resets``
+                           ``core_clk`` periods after the ``fabric_clk`` edge
+                           that ends the address phase, an OKAY only within
+                           4 ``fabric_clk`` cycles of the fall, and every
+                           response within 8
+transfer after a reset     counted in ``fabric_clk`` edges after the release   ``resets``, "writes during and
+                           to the edge that ends the address phase. After      right after the resets"
+                           ``core_rst_n``, ERROR at edges 1 and 2, either
+                           response at 3 and 4 and OKAY from 5. After
+                           ``fabric_rst_n``, unseen at edges 1 and 2, ERROR
+                           at 3 and 4 and OKAY from 5. The first OKAY comes
+                           within 24 ``fabric_clk`` cycles of the later
+                           release.
+=========================  ==================================================  ===================================
+
+The reset runs hold each reset low for exactly its minimum of four cycles of
+the other domain's clock (section Minimum reset lengths).
 
 Power
 -----
 
-Release 1.3 must draw at most 74.3 mW at the sustained workload, 15% below
-release 1.2's 87.4 mW, and in memory BIST at most 1.25 times the workload's
-power. Both are sign-off's power figure at the typical corner, and every
-other target of the requirements is held. Release 1.2's power is split by
+The block must draw at most 74.3 mW at the sustained workload with
+``core_clk`` at 160 MHz, and in memory BIST at most 1.25 times the
+workload's power. Both are sign-off's power figure at the typical corner,
+and every other target of the requirements is held. The 74.3 mW goal was set
+for release 1.3 at 144 MHz, 15% below release 1.2's 87.4 mW, and release
+1.4 keeps it at the higher clock. Release 1.2's power is split by
 unit and register bank in the run record *Power breakdown of release 1.2*,
 and release 1.3's figures are in the run records *Power recovery* and
 *Release 1.3*.
@@ -610,9 +725,11 @@ the synchronizers and reset synchronizers are never gated.
 
 The gate of the sample register has the tightest enable path. Its enable is
 the port decode of ``sample_valid``, because a registered enable would move
-the take to edge 51 and break the latency of 50 cycles. Of the 6.944 ns
-period, the 2.8 ns input delay of ``sample_valid``, the gate's setup and the
-clock margins leave about 3 ns for the decode gate and its wire. The clock
+the take to edge 51 and break the latency of 50 cycles. Of the 6.25 ns
+period, the 2.8 ns input delay of ``sample_valid``, the 0.188 ns setup
+uncertainty, the gate's setup and the clock margins leave about 2.3 ns for
+the decode gate and its wire. That is 0.67 ns less than at 144 MHz, where
+the 6.944 ns period with 0.209 ns of uncertainty left about 3 ns. The clock
 gate is therefore placed at the west edge beside the register, and the path
 is timed under the sample port's input budget.
 

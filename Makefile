@@ -31,7 +31,7 @@ LOGS := $(BUILD)/logs
 .PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail \
   spares cts decap route_global route_detail eco finish gds views signoff ci ci-bench ci-flow check-layers \
   own-checks own-checks-bad check-layout check-spares check-decap check-clocks check-ir power-mbist \
-  flow-ci design-checks timing check-floorplan check-floorplan-bad equivalence picture picture-final FORCE
+  flow-ci design-checks timing endpoint-classes check-floorplan check-floorplan-bad equivalence picture picture-final FORCE
 
 synth: $(BUILD)/synth/stap.v
 floorplan: $(BUILD)/floorplan.odb
@@ -206,6 +206,29 @@ timing: $(BUILD)/place_detail.odb
 	    || { tail -20 $(LOGS)/timing_$$mode.log; exit 1; }; \
 	  grep '^TIMING' $(LOGS)/timing_$$mode.log; \
 	done
+
+# Endpoints by class: setup below 0 ns at the slow corner in func and mbist,
+# hold below HOLD_LIST_NS at the fast corner in every mode, each corner and
+# mode in a session of its own. ENDPOINT_STAGE names the database (final:
+# the finished layout, whose wires are extracted).
+ENDPOINT_STAGE ?= final
+HOLD_LIST_NS ?= 0.1
+ENDPOINT_JOBS := func:slow:setup:0 mbist:slow:setup:0 func:fast:hold:$(HOLD_LIST_NS) \
+  mbist:fast:hold:$(HOLD_LIST_NS) shift:fast:hold:$(HOLD_LIST_NS)
+
+endpoint-classes:
+	@mkdir -p $(REPORTS)
+	@tables=""; \
+	for job in $(ENDPOINT_JOBS); do \
+	  set -- $$(echo $$job | tr : ' '); \
+	  table=$(REPORTS)/endpoints_$(ENDPOINT_STAGE)_$$1_$$2_$$3.csv; \
+	  STAGE=$(ENDPOINT_STAGE) MODE=$$1 CORNER=$$2 CHECK=$$3 SLACK_LIMIT=$$4 ENDPOINTS=$$table \
+	    $(LAYOUT) flow/endpoints.tcl > $(LOGS)/endpoints_$$1_$$2_$$3.log 2>&1 \
+	    || { tail -20 $(LOGS)/endpoints_$$1_$$2_$$3.log; exit 1; }; \
+	  grep '^ENDPOINTS' $(LOGS)/endpoints_$$1_$$2_$$3.log; \
+	  tables="$$tables $$table"; \
+	done; \
+	python3 scripts/endpoint_classes.py $$tables
 
 # Global placement may leave a few cells over the keep-out's edge, so the
 # check reads the legalized placement

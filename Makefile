@@ -121,11 +121,11 @@ $(BUILD)/spares.odb: $(STAMPS)/spares
 	$(call layout_stage,spares)
 	@grep '^Spare' $(LOGS)/spares.log
 
-$(STAMPS)/cts: $(BUILD)/spares.odb flow/cts.tcl $(BACK_END_TCL) $(SDC_FILES) FORCE
+$(STAMPS)/cts: $(BUILD)/spares.odb flow/cts.tcl flow/macro_clocks.tcl $(BACK_END_TCL) $(SDC_FILES) FORCE
 	$(stamp_inputs)
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(call layout_stage,cts)
-	@grep '^SLACK cts \|^Port ' $(LOGS)/cts.log
+	@grep '^SLACK cts \|^Port \|^Macro leads' $(LOGS)/cts.log
 
 $(STAMPS)/decap: $(BUILD)/cts.odb flow/decap.tcl $(BACK_END_TCL) FORCE
 	$(stamp_inputs)

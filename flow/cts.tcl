@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/timing.tcl
+source flow/macro_clocks.tcl
 
 # Read the design with the spares in place
 read_cells
@@ -57,19 +58,19 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] 
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew
 
-# Delay the read capture of each covariance RAM by two buffers ahead of its
-# gate. The tree builder gives that gated branch about 0.35 ns less latency
-# than the RAM's own clock pin at the slow corner, and the RAM's access time
-# leaves this read path the least setup slack of the block.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match u_cov_pair*.u_ram_*.u_capture_gate.u_cell $name]} continue
-  foreach step {1 2} {
-    set tag [string map {. _} [string range $name 0 end-7]]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/CLK] \
-      -buffer_name ${tag}_delay$step -net_name ${tag}_delayed$step
-  }
-}
+# Designed skew at the RAMs. Each RAM's clock pins reach their edge
+# macro_clock_lead ns before the mean arrival at its read capture registers,
+# so that the RAM's access time gains that much of the read path's period.
+# The RAM's input registers give the same amount up, which they have. The
+# macro pins are advanced rather than the capture branches delayed, since
+# delay buffers shrink at the fast corner and scan shift into the capture
+# registers would then miss hold. Each RAM's clock pins leave their leaf of
+# the tree and get a buffer of their own, fed from the net of core_clk's
+# tree, above every clock gate, whose arrival best fits that lead.
+estimate_parasitics -placement
+advance_macro_clocks $macro_clock_lead $macro_clock_reach $macro_clock_tolerance
+estimate_parasitics -placement
+report_macro_clocks
 
 # Read the constraints again, so that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -119,6 +119,16 @@ set cts_cluster_diameter 60
 set cts_max_skew 0.10
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Designed skew at the RAMs: each RAM's clock pins lead the mean arrival at
+# its read capture registers by this much at the slow corner, within the
+# tolerance, from a buffer of their own on a tree net within reach (um). The
+# delay is the first estimate of that buffer with its wire.
+set macro_clock_lead 0.50
+set macro_clock_tolerance 0.06
+set macro_clock_reach 600.0
+set macro_clock_buffer sg13g2_buf_8
+set macro_clock_buffer_delay 0.18
+
 # Ports
 set port_buffer sg13g2_buf_4
 

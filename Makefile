@@ -317,7 +317,7 @@ check-clocks: $(REPORTS)/clocks.stamp
 
 # Power and IR of the BIST run's activity, to compare with the workload's
 power-mbist: gds
-	signoff run signoff/stap.toml -D power_mode=mbist -D power_run=test=mbist \
+	signoff run signoff/stap.toml -D power_mode=mbist -D power_run=test=mbist,period_ns=$(CORE_PERIOD_NS) \
 	  -D power_from=bist_start_ns -D power_to=bist_end_ns --only power,ir \
 	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mbist_power
 

@@ -447,11 +447,11 @@ not its outcome.
        register come first. If the 52% outline still exceeds the die-area
        limit, the utilization stays at 52% and the miss is listed against
        the die area.
-     - The run record of the RTL synthesized and placed at 6.25 ns, with
-       its cell area beside release 1.3's, and the run record of the fixes
-       without new registers; ``make check-floorplan`` on the frozen
-       outline; the die area in ``tb/pending`` if the 52% outline exceeds
-       the limit
+     - Run record *Release 1.3 timed at 6.25 ns*, with the cell area of
+       the RTL synthesized and placed at 6.25 ns beside release 1.3's, and
+       run record *Closing the 160 MHz grade*, whose fixes add no register;
+       ``make check-floorplan`` on the frozen outline; the die area in
+       ``tb/pending`` if the 52% outline exceeds the limit
    * - SPD-2
      - The locked testbench fixes more than the latency from the sample
        port: the epoch copy edge, each NCO's phase load on the take edge,
@@ -514,4 +514,29 @@ not its outcome.
        RAM's lead in the clock tree stage's log ("Macro lead"), with no
        delay buffer ahead of the capture gates; hold at the fast corner in
        ``shift`` on the 768 capture registers and the gate enables,
-       recorded in the run record of the fixes without new registers
+       recorded in run record *Closing the 160 MHz grade*. Release 1.3's
+       extracted layout, measured for that record, had the eight other
+       capture branches within 0.03 ns of their RAM's clock pin rather
+       than 0.35 ns ahead of it, and the covariance branches 0.16 to
+       0.26 ns behind it.
+   * - SPD-6
+     - Found by the first bench runs at 6.25 ns. The locked testbench's
+       firmware reads every weight set with its ``UPDATE_COUNT``,
+       ``SNAP_CYCLE`` and ``SWAP_CYCLE``, and every dump, over the 48 MHz
+       AHB port at a pace that ``fabric_clk`` sets. At 160 MHz the core
+       publishes them in 11% fewer fabric cycles. In the ``workload`` run
+       five of the twenty weight sets are replaced by the link's next
+       update before a sweep reads them, and in the ``sweep`` run link 0's
+       first dump is read after the next dump has replaced three of its
+       words. Both runs pass at 6.944 ns.
+     - serious
+     - None in the RTL: the bus and the publishing cadence are fixed by
+       the specification, and a shorter read would move edges that the
+       bench observes. The two runs stay in the bench at 6.25 ns and are
+       listed in ``tb/pending``. Coverage, mutants and gate simulation,
+       which need every run to pass, also run at 6.944 ns. The integration
+       notes give the fabric clock at which the testbench's firmware
+       keeps up.
+     - Sign-off's bench check at 6.25 ns (the two runs listed as misses);
+       ``make function-144``; the runs of ``workload`` and ``sweep`` at
+       other fabric clocks in run record *Closing the 160 MHz grade*

@@ -63,6 +63,27 @@ check-grade-144-bad: $(RTL_FILES) $(GRADE_BENCH)
 	done
 	@echo "check-grade-144-bad: PASS"
 
-own-checks: check-grade-144
+own-checks: check-grade-144 function-144
 
 own-checks-bad: check-grade-144-bad
+
+# Sign-off's bench, gate simulation, coverage and mutant checks of the 144 MHz
+# grade: design.json with core_clk and every run at 6.944 ns. At 6.25 ns the
+# workload and sweep runs miss (tb/pending), and coverage and mutants need
+# every run to pass.
+GRADE_DESIGN := $(BUILD)/design_144.json
+
+$(GRADE_DESIGN): design.json
+	@mkdir -p $(dir $@)
+	python3 -c "import json, sys; \
+	  design = json.load(open('design.json')); \
+	  design['clocks'][0]['period_ns'] = design['clocks'][0]['target_ns'] = $(GRADE_PERIOD_NS); \
+	  design['bench']['plusargs'] = [run.replace('+period_ns=$(CORE_PERIOD_NS)', '+period_ns=$(GRADE_PERIOD_NS)') \
+	    for run in design['bench']['plusargs']]; \
+	  json.dump(design, open(sys.argv[1], 'w'), indent=2)" $@
+	@grep -c 'period_ns=$(GRADE_PERIOD_NS)' $@
+
+.PHONY: function-144
+function-144: $(GRADE_DESIGN)
+	signoff run signoff/stap.toml -D design_file=$(GRADE_DESIGN) --only bench,gatesim,coverage,mutants \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function_144

@@ -74,10 +74,12 @@ proc arrival {pin} {
   return [expr {($late + $early) / 2}]
 }
 
+# The RAMs' clock pins lead their capture registers by design, so the skew
+# is that of the registers alone
 foreach clock {core_clk fabric_clk} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [get_property $pin instance] is_macro]} continue
+    if {[string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} continue
     lappend pins $pin
   }
   set arrivals {}

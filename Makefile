@@ -241,24 +241,24 @@ endpoint-classes:
 check-floorplan: $(BUILD)/place_detail.def
 	python3 scripts/check_floorplan.py $(BUILD)/place_detail.def --netlist $(BUILD)/synth/stap.v
 
-# The cases in tests/cases break the floorplan rules on purpose. The outline
-# of release 1.0 must fail on its starting utilization in particular.
+# The cases in tests/cases break the floorplan rules on purpose. The die of
+# the locked ceiling must fail on its starting utilization in particular.
 check-floorplan-bad: $(BUILD)/synth/stap.v
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --netlist $(BUILD)/synth/stap.v; then \
 	  echo "check-floorplan-bad: the check passed a bad layout"; exit 1; \
 	else \
 	  echo "check-floorplan-bad: failed as it must"; \
 	fi
-	@python3 scripts/check_floorplan.py tests/cases/floorplan_release_1_0.def --netlist $(BUILD)/synth/stap.v \
-	  > $(LOGS)/floorplan_release_1_0.log 2>&1; \
+	@python3 scripts/check_floorplan.py tests/cases/floorplan_ceiling.def --netlist $(BUILD)/synth/stap.v \
+	  > $(LOGS)/floorplan_ceiling.log 2>&1; \
 	if [ $$? -eq 0 ]; then \
-	  echo "check-floorplan-bad: the check passed the outline of release 1.0"; exit 1; \
-	elif ! grep -q "^FAIL starting utilization .* more than one die step" $(LOGS)/floorplan_release_1_0.log; then \
-	  cat $(LOGS)/floorplan_release_1_0.log; \
-	  echo "check-floorplan-bad: the outline of release 1.0 failed, but not on its starting utilization"; exit 1; \
+	  echo "check-floorplan-bad: the check passed the die of the locked ceiling"; exit 1; \
+	elif ! grep -q "^FAIL starting utilization .* more than one die step" $(LOGS)/floorplan_ceiling.log; then \
+	  cat $(LOGS)/floorplan_ceiling.log; \
+	  echo "check-floorplan-bad: the die of the locked ceiling failed, but not on its starting utilization"; exit 1; \
 	else \
-	  grep "^FAIL starting utilization" $(LOGS)/floorplan_release_1_0.log; \
-	  echo "check-floorplan-bad: the outline of release 1.0 failed as it must"; \
+	  grep "^FAIL starting utilization" $(LOGS)/floorplan_ceiling.log; \
+	  echo "check-floorplan-bad: the die of the locked ceiling failed as it must"; \
 	fi
 
 # Prove the stitched netlist equal to the RTL with scan_en held low. The

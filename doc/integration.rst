@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``stap`` is a hard block of 2,373 x 1,582 um with an L-shaped footprint.
-The square of 395.5 um at its northeast corner is kept out for the chip's
+``stap`` is a hard block of 2,376 x 1,584 um with an L-shaped footprint.
+The square of 396 um at its northeast corner is kept out for the chip's
 sample-clock PLL, and the block holds no shape there. The block draws on
 Metal1 to TopMetal1 and leaves TopVia2 and TopMetal2 to the chip, whose
 TopMetal2 straps feed it at five supply pins a rail. It has two
@@ -18,22 +18,23 @@ The origin of the GDS, the LEF and the DEF is the die's southwest corner.
 ========  ======================================  =============
 Item      Corners (um)                            Size (um)
 ========  ======================================  =============
-Die       (0, 0) to (2,373, 1,582)                2,373 x 1,582
-Keep-out  (1,977.5, 1,186.5) to (2,373, 1,582)    395.5 x 395.5
+Die       (0, 0) to (2,376, 1,584)                2,376 x 1,584
+Keep-out  (1,980, 1,188) to (2,376, 1,584)        396 x 396
 ========  ======================================  =============
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of release 1.3 into
+``make views`` writes the hand-off views of release 1.4 into
 ``build/stap/views``. It reads the final database and runs the layout tool
 once for the netlists, the abstract and the constraints, and once for each
 corner. The GDS comes from ``make gds``, which merges the kit's cell and RAM
 layouts into the final DEF and adds density fill, and the hand-off folder
-holds it beside the other views. The views of release 1.3 were built from a
-clean checkout of commit 933767f. Release 1.3 has a smaller outline than
-releases 1.1 and 1.2, and its pins and supply taps moved with it, so the
-chip's floorplan must take the new LEF abstract.
+holds it beside the other views. The views of release 1.4 were built from a
+clean checkout of commit ef761d2, and they time the block with ``core_clk``
+at 6.25 ns. Release 1.4's outline is 3 x 2 um larger than release 1.3's,
+and its pins and supply taps moved with it, so the chip's floorplan must
+take the new LEF abstract.
 
 =======================  ============================================  ==========================================================
 File                     Contents                                      What you do with it
@@ -92,7 +93,7 @@ Ports                                              Edge   Layer      Position
 ``mbist_mode``, ``mbist_done``, ``mbist_fail``
 ``epoch``                                          south  Metal2     below the correlators
 ``scan_in``, ``scan_out``                          south  Metal2     below each chain's ends
-``fabric_clk``, ``fabric_rst_n``, ``h*``, ``irq``  south  Metal2     below the keep-out, x 1,979 to 2,363
+``fabric_clk``, ``fabric_rst_n``, ``h*``, ``irq``  south  Metal2     below the keep-out, x 1,980 to 2,358
 ``VDD``, ``VSS``                                   top    TopMetal1  see Power below
 =================================================  =====  =========  ======================================
 
@@ -100,8 +101,8 @@ Power
 -----
 
 The block's grid has a Metal1 rail on every row and vertical TopMetal1
-straps 6 um wide. A ``VDD`` strap stands every 94.92 um from x = 47.46 um,
-and a ``VSS`` strap 47.46 um east of each. The RAMs have Metal5 straps of
+straps 6 um wide. A ``VDD`` strap stands every 95.04 um from x = 47.52 um,
+and a ``VSS`` strap 47.52 um east of each. The RAMs have Metal5 straps of
 their own that join TopMetal1. Below the keep-out the straps stop south of
 it.
 
@@ -112,11 +113,11 @@ strap of the chip.
 =====  ====================  ====================
 Tap    ``VDD`` pin (um)      ``VSS`` pin (um)
 =====  ====================  ====================
-1      (237.30, 395.50)      (284.76, 395.50)
-2      (1,186.50, 395.50)    (1,233.96, 395.50)
-3      (2,135.70, 395.50)    (2,183.16, 395.50)
-4      (711.90, 1,186.50)    (759.36, 1,186.50)
-5      (1,661.10, 1,186.50)  (1,708.56, 1,186.50)
+1      (237.60, 396.00)      (285.12, 396.00)
+2      (1,188.00, 396.00)    (1,235.52, 396.00)
+3      (2,138.40, 396.00)    (2,185.92, 396.00)
+4      (712.80, 1,188.00)    (760.32, 1,188.00)
+5      (1,663.20, 1,188.00)  (1,710.72, 1,188.00)
 =====  ====================  ====================
 
 Connect the chip's straps to these pins only, because the block's IR
@@ -126,20 +127,25 @@ the chip's grid down to the taps adds to it. TopMetal2's global density
 rule (TM2.c, 25%) is left to the chip, whose straps must meet it over the
 block's area too.
 
-The figures below come from the sign-off of release 1.3 (a clean-checkout
-``make signoff`` at commit 933767f). Power is an estimate, because
-sign-off computes it at the typical corner only, from the activity of the
-bench's workload. ``doc/spares_ir.rst`` gives the places of the worst
-drops.
+The figures below come from the sign-off of release 1.4 (a clean-checkout
+``make signoff`` at commit ef761d2), with ``core_clk`` at 160 MHz. Power is
+an estimate, because sign-off computes it at the typical corner only, from
+the activity of the bench's workload. That run had ``fabric_clk`` at
+20.75 ns, 0.4% faster than 48 MHz, because the bench's firmware falls
+behind at 48 MHz (see Clocks). ``doc/spares_ir.rst`` gives the places of
+the worst drops.
 
 =======================================  ==================================
 Figure                                   Value
 =======================================  ==================================
-Power at the workload (estimate)         54.95 mW, about 46 mA at 1.2 V
-Power in memory BIST (estimate)          46.98 mW
-Static drop at the workload              0.39% on ``VDD``, 0.49% on ``VSS``
-Static drop at 1.25 times the workload   0.49% on ``VDD``, 0.62% on ``VSS``
+Power at the workload (estimate)         58.59 mW, about 49 mA at 1.2 V
+Power in memory BIST (estimate)          50.70 mW
+Static drop at the workload              0.53% on ``VDD``, 0.46% on ``VSS``
+Static drop at 1.25 times the workload   0.67% on ``VDD``, 0.57% on ``VSS``
+Static drop in memory BIST               0.32% on ``VDD``, 0.32% on ``VSS``
 =======================================  ==================================
+
+Release 1.3 drew 54.95 mW at the workload at 144 MHz.
 
 Keep-out
 --------
@@ -171,6 +177,21 @@ The clocks are asynchronous to each other. Every path between them ends in
 a synchronizer or in a word held under a synchronized toggle, and the
 block bounds each direction to one core period.
 
+The block also runs in the chip's 144 MHz grade, with ``core_clk`` at
+6.944 ns, and every cycle figure of the specification holds in both
+grades. Release 1.3's views are those of that grade.
+
+Firmware that reads every weight set and every dump must keep up with the
+core. At 160 MHz the core publishes them in 11% fewer ``fabric_clk``
+cycles than at 144 MHz, and the testbench's firmware, which reads each
+weight set in 26 transfers and each dump in 7 between its other accesses,
+falls behind with ``fabric_clk`` at 48 MHz: it misses weight sets and
+reads a dump after the next one has replaced part of it. Its workload
+kept up with ``fabric_clk`` at 20.75 ns (48.2 MHz) and its densest run
+with 19.1 ns (52.4 MHz). Your firmware must read a link's dump before
+that link's next dump, one code period later, so read only what you need,
+or run ``fabric_clk`` faster.
+
 Each clock pin drives a tree inside the block. Its latency, from the pin to
 the block's registers, is read from the Liberty models (the clock tree path
 arcs of ``core_clk`` and ``fabric_clk``). Give it to the chip's clock tree
@@ -182,6 +203,8 @@ estimates and take exact ones from ``stap.v`` with the SPEF.
 =======  ==============  ================  ================  ================
 Release  Clock           slow (ns)         typical (ns)      fast (ns)
 =======  ==============  ================  ================  ================
+1.4      ``core_clk``    1.469             0.949             0.657
+1.4      ``fabric_clk``  0.349             0.224             0.155
 1.3      ``core_clk``    1.902             1.225             0.839
 1.3      ``fabric_clk``  0.322             0.206             0.144
 1.2      ``core_clk``    1.698             1.143             0.827
@@ -190,8 +213,10 @@ Release  Clock           slow (ns)         typical (ns)      fast (ns)
 1.1      ``fabric_clk``  0.347             0.224             0.157
 =======  ==============  ================  ================  ================
 
-Release 1.3 has clock trees of its own, with a tree below each of its 240
-clock gates. Use the release 1.3 figures with the release 1.3 views.
+Release 1.4 has clock trees of its own, with a tree below each of its 240
+clock gates, and each RAM's clock pins lead its read capture registers by
+about 0.5 ns at the slow corner. Use the release 1.4 figures with the
+release 1.4 views.
 
 Port budgets
 ------------
@@ -282,7 +307,7 @@ Scan test
 
 The block has full scan on ``sg13g2_sdfrbpq_1`` flip-flops in eight chains,
 ``scan_in[i]`` to ``scan_out[i]``. The lengths below come from the scan
-stitch of the release 1.3 run. Every flip-flop of the block, the overrun
+stitch of the release 1.4 run. Every flip-flop of the block, the overrun
 interrupt's two among them, is on a chain.
 
 ==========  ==============  =======

@@ -85,5 +85,5 @@ $(GRADE_DESIGN): design.json
 
 .PHONY: function-144
 function-144: $(GRADE_DESIGN)
-	signoff run signoff/stap.toml -D design_file=$(GRADE_DESIGN) --only bench,gatesim,coverage,mutants \
+	signoff run signoff/grade_144.toml -D design_file=$(GRADE_DESIGN) --only bench,gatesim,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function_144

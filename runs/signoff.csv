@@ -1,27 +1,20 @@
 name,figure,value
-stap,bench_adapt_interval_cycles,4608
-stap,bench_adapt_latency_cycles,1008
-stap,bench_bist_end_ns,142543
-stap,bench_bist_start_ns,422
-stap,bench_cycles,58927
-stap,bench_latency_cycles,50
-stap,bench_latency_spread_cycles,0
-stap,bench_sample_period_cycles,48
-stap,bench_stream_end_ns,392367
-stap,bench_stream_start_ns,264709
-stap,cell_area_um2,1.4473e+06
-stap,core_area_um2,3.73384e+06
-stap,die_area_um2,3.75409e+06
+stap,bench_bist_end_ns,128309
+stap,bench_bist_start_ns,401
+stap,bench_cycles,53527
+stap,cell_area_um2,1.437e+06
+stap,core_area_um2,3.73914e+06
+stap,die_area_um2,3.76358e+06
 stap,excepted_endpoints,34496
 stap,exceptions,16
-stap,hold_slack_ns,0.054816
-stap,max_delays_ns,67.777
-stap,period_ns,6.944
-stap,power_mw,54.9511
-stap,setup_slack_ns,0.410737
-stap,synth_cells,56923
-stap,timed_endpoints,99492
-stap,wire_length_um,5.09845e+06
+stap,hold_slack_ns,0.044187
+stap,max_delays_ns,67.083
+stap,period_ns,6.25
+stap,power_mw,58.5869
+stap,setup_slack_ns,0.404919
+stap,synth_cells,57268
+stap,timed_endpoints,99441
+stap,wire_length_um,5.09882e+06
 stap_eco,bench_adapt_interval_cycles,4608
 stap_eco,bench_adapt_latency_cycles,1008
 stap_eco,bench_bist_end_ns,142543

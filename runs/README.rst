@@ -42,10 +42,19 @@ Run                        Stage         WNS     TNS     Hold    Overflow  DRC  
 `power_recovery`_          final         0.396   0.000   0.030   410       0    2,499,390
 `release_1_3`_             sign-off      0.411   0.000   0.055   410       0    2,499,390
 `release_1_3`_ (89a944d)   sign-off      0.411   0.000   0.055   410       0    2,499,390
+`speed_retime`_            final         -0.277  -24.99  0.030   410       0    2,499,390
+`speed_retime`_            sign-off      -0.262  -20.97  0.055   410       0    2,499,390
+`speed_grade`_             place_detail  0.012   0.000   --      --        --   2,323,778
+`speed_grade`_             route_global  0.343   0.000   0.050   213       --   2,489,094
+`speed_grade`_             final         0.377   0.000   0.037   213       0    2,489,094
+`release_1_4`_             sign-off      0.405   0.000   0.044   213       0    2,489,094
 =========================  ============  ======  ======  ======  ========  ===  ===========
 
 The hold figure of ``place_first`` is at the slow corner with ideal clocks,
-before the clock tree.
+before the clock tree. From ``speed_retime`` on, every figure is at the
+160 MHz grade's 6.25 ns. The ``speed_retime`` rows time release 1.3's
+layout at that period, first with the project's own timer and then with
+sign-off's timing check alone.
 
 .. _place_first: place_first.rst
 .. _cts_distance: cts_distance.rst
@@ -69,9 +78,14 @@ before the clock tree.
 .. _power_recovery: power_recovery.rst
 .. _release_1_3: release_1_3.rst
 .. _power_breakdown: power_breakdown.rst
+.. _speed_retime: speed_retime.rst
+.. _speed_grade: speed_grade.rst
+.. _release_1_4: release_1_4.rst
 
-The last whole sign-off run, that of release 1.3, is recorded in
-`release_1_3 <release_1_3.rst>`_, the power breakdown before it in
+The last whole sign-off run, that of release 1.4, is recorded in
+`release_1_4 <release_1_4.rst>`_, its re-timing and closure in
+`speed_retime <speed_retime.rst>`_ and `speed_grade <speed_grade.rst>`_.
+Release 1.3's is in `release_1_3 <release_1_3.rst>`_, the power breakdown before it in
 `power_breakdown <power_breakdown.rst>`_ and the gating and its closure in
 `power_recovery <power_recovery.rst>`_. Earlier runs are in
 `release_1_2 <release_1_2.rst>`_, `eco_overrun_irq <eco_overrun_irq.rst>`_

@@ -177,9 +177,10 @@ The clocks are asynchronous to each other. Every path between them ends in
 a synchronizer or in a word held under a synchronized toggle, and the
 block bounds each direction to one core period.
 
-The block also runs in the chip's 144 MHz grade, with ``core_clk`` at
-6.944 ns, and every cycle figure of the specification holds in both
-grades. Release 1.3's views are those of that grade.
+The block takes a sample every 48 ``core_clk`` cycles, 3.33 Msample/s at
+160 MHz. It also runs in the chip's 144 MHz grade, with ``core_clk`` at
+6.944 ns and 3.0 Msample/s, and every cycle figure of the specification
+holds in both grades. Release 1.3's views are those of that grade.
 
 Firmware that reads every weight set and every dump must keep up with the
 core. At 160 MHz the core publishes them in 11% fewer ``fabric_clk``

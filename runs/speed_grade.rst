@@ -208,5 +208,6 @@ design is 10,296 um2 smaller than release 1.3's.
 Power at the workload is 58.59 mW at 160 MHz in release 1.4's sign-off
 (run record *Release 1.4*), against 54.95 mW for release 1.3 at 144 MHz,
 7% more for an 11% faster clock, and 15.7 mW under the goal of 74.3 mW.
+The fixes' power was not measured one by one.
 Sign-off's hold slack at the fast corner is +0.044 ns, against +0.055 ns
 in release 1.3, in ``mbist`` at a RAM's BIST input.

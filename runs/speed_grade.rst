@@ -37,8 +37,9 @@ Designed skew at the RAMs
   ==========================  ===============  ===============
 
   Release 1.3's column is the extracted layout's (run record *Release 1.3
-  timed at 6.25 ns*). The weight RAM a is fed from a net 0.25 ns earlier
-  than its target, because the nearer nets on time had no fanout left.
+  timed at 6.25 ns*). The weight RAM a leads by 0.25 ns more than its
+  target, because the script found no tree net within 600 um, with fanout
+  to spare, that arrived closer to it.
   The RAMs' worst input path has +2.961 ns at the slow corner (BIST write
   data in ``mbist``) and +2.995 ns in ``func``, against +1.838 ns and
   +3.310 ns in release 1.3 timed at 6.25 ns.

@@ -63,7 +63,9 @@ module ahb_bridge (
 
   // Synchronize handshake toggles
   // One stage more than the ready levels, so that a toggle cleared by a
-  // reset arrives after the ready level of the same side has fallen.
+  // reset arrives after the ready level of the same side has fallen. The
+  // acknowledgement's third stage sits in the AHB slave, because its second
+  // stage also loads the read data there.
   sync_bit #(
     .STAGES(3)
   ) u_request_sync (
@@ -74,7 +76,7 @@ module ahb_bridge (
   );
 
   sync_bit #(
-    .STAGES(3)
+    .STAGES(2)
   ) u_ack_sync (
     .clk(fabric_clk),
     .rst_n(fabric_rst_n),

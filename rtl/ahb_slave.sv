@@ -37,8 +37,11 @@ module ahb_slave (
   } state_t;
 
   state_t state;
+  logic   ack_third;
   logic   ack_seen;
+  logic   ack_arriving;
   logic   ack_event;
+  logic   free;
   logic   accept;
   logic   legal;
   logic   issue;
@@ -53,53 +56,62 @@ module ahb_slave (
   end
 
   // Detect acknowledge toggle
+  // The toggle arrives from a two-stage synchronizer. ack_third is its third
+  // stage and ack_seen the stage after it. A change between the second and
+  // the third stage loads the read data, and the same change one edge later,
+  // between the third stage and ack_seen, raises the response. The ready
+  // level crosses through two stages, so a toggle that a core reset clears
+  // reaches ack_third only after core_ready has fallen.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ack_third <= 1'b0;
       ack_seen <= 1'b0;
     end else begin
-      ack_seen <= ack_toggle;
+      ack_third <= ack_toggle;
+      ack_seen <= ack_third;
     end
   end
 
-  assign ack_event = core_ready && (ack_toggle != ack_seen);
+  assign ack_arriving = core_ready && (ack_toggle != ack_third);
+  assign ack_event = core_ready && (ack_third != ack_seen);
 
   // Decode address phase
-  assign accept = ((state == IDLE) || (state == ERROR_SECOND)) && hsel && htrans[1] && hready;
+  // The slave is free in IDLE, in the second error cycle, and in the cycle
+  // in which a waiting transfer's response rises; it takes the next address
+  // phase in each of them.
+  assign free = (state == IDLE) || (state == ERROR_SECOND) || ((state == WAIT) && ack_event);
+  assign accept = free && hsel && htrans[1] && hready;
   assign legal = (hsize == 3'd2) && core_ready;
   assign issue = (accept && legal && !hwrite) || (state == DATA);
+
+  // Raise the response from flip-flops alone
+  assign hreadyout = free;
+  assign hresp = (state == ERROR_FIRST) || (state == ERROR_SECOND);
+
+  // Take the next address phase, if any
+  state_t next_state;
+
+  always_comb begin
+    if (accept && !legal) begin
+      next_state = ERROR_FIRST;
+    end else if (accept && hwrite) begin
+      next_state = DATA;
+    end else if (accept) begin
+      next_state = WAIT;
+    end else begin
+      next_state = IDLE;
+    end
+  end
 
   // Step transfer state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      hreadyout <= 1'b1;
-      hresp <= 1'b0;
     end else begin
       case (state)
-        IDLE, ERROR_SECOND: begin
-          if (accept && !legal) begin
-            state <= ERROR_FIRST;
-            hreadyout <= 1'b0;
-            hresp <= 1'b1;
-          end else if (accept && hwrite) begin
-            state <= DATA;
-            hreadyout <= 1'b0;
-            hresp <= 1'b0;
-          end else if (accept) begin
-            state <= WAIT;
-            hreadyout <= 1'b0;
-            hresp <= 1'b0;
-          end else begin
-            state <= IDLE;
-            hreadyout <= 1'b1;
-            hresp <= 1'b0;
-          end
-        end
-
         DATA: begin
           if (!core_ready) begin
             state <= ERROR_FIRST;
-            hresp <= 1'b1;
           end else begin
             state <= WAIT;
           end
@@ -108,22 +120,17 @@ module ahb_slave (
         WAIT: begin
           if (!core_ready) begin
             state <= ERROR_FIRST;
-            hresp <= 1'b1;
           end else if (ack_event) begin
-            state <= IDLE;
-            hreadyout <= 1'b1;
+            state <= next_state;
           end
         end
 
         ERROR_FIRST: begin
           state <= ERROR_SECOND;
-          hreadyout <= 1'b1;
         end
 
         default: begin
-          state <= IDLE;
-          hreadyout <= 1'b1;
-          hresp <= 1'b0;
+          state <= next_state;
         end
       endcase
     end
@@ -155,10 +162,13 @@ module ahb_slave (
   end
 
   // Capture read data
+  // Loaded one edge before the response rises, from the second synchronizer
+  // stage, never from the first. The core holds read_data from its toggle
+  // until the next request, so it has settled for two fabric cycles here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hrdata <= 32'd0;
-    end else if ((state == WAIT) && ack_event && !write) begin
+    end else if ((state == WAIT) && ack_arriving && !write) begin
       hrdata <= core_rdata;
     end
   end

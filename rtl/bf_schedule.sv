@@ -14,7 +14,8 @@ module bf_schedule #(
   output logic [LANES-1:0] lane_enable,
   output logic [LANES-1:0] lane_half,
   output logic [LANES-1:0] lane_capture,
-  output logic             take
+  output logic             take,
+  output logic             take_near
 );
 
   localparam int READS = 84 / LANES;
@@ -157,5 +158,8 @@ module bf_schedule #(
       take <= final_capture;
     end
   end
+
+  // Mark a take at the next edge or at one of the four after it
+  assign take_near = take | final_capture | final_mark[1] | final_mark[0] | stage_final[2];
 
 endmodule

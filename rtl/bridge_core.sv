@@ -72,8 +72,10 @@ module bridge_core (
   end
 
   // Send acknowledge toggle
-  // The toggle is cleared while the fabric is not ready, so that the fabric's
-  // synchronizer, which restarts from 0 after a fabric reset, sees no change.
+  // reg_ack is high in the cycle before the register file loads its read
+  // data, so the toggle changes at that same edge. The toggle is cleared
+  // while the fabric is not ready, so that the fabric's synchronizer, which
+  // restarts from 0 after a fabric reset, sees no change.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_toggle <= 1'b0;
@@ -100,19 +102,11 @@ module bridge_core (
     reg_wdata <= fabric_wdata;
   end
 
-  // Hold read data for the fabric
-  // No reset here, so that data acknowledged just before a core reset stays valid.
-  logic read_hold_clk;
-
-  clock_gate u_read_hold_gate (
-    .clk(clk),
-    .enable(reg_ack && busy && !dropped),
-    .scan_en(scan_en),
-    .gated_clk(read_hold_clk)
-  );
-
-  always_ff @(posedge read_hold_clk) begin
-    read_data <= reg_rdata;
-  end
+  // Pass read data to the fabric
+  // The register file loads it at the edge of the acknowledge toggle and
+  // holds it until the next request, which the fabric sends only after the
+  // response. It has no reset, so data acknowledged just before a core reset
+  // stays valid.
+  assign read_data = reg_rdata;
 
 endmodule

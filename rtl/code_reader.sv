@@ -11,6 +11,7 @@ module code_reader (
   input  logic [12:0] prompt_chip,
   input  logic [12:0] late_chip,
   output logic        fetch_done,
+  output logic        fetch_near,
   output logic        early,
   output logic        prompt,
   output logic        late,
@@ -62,6 +63,11 @@ module code_reader (
   end
 
   assign fetch_done = step == StepLast;
+
+  // Mark the cycle five edges before a fetch ends, for the register file,
+  // which acknowledges a CODE_PHASE write there unless a take restarts the
+  // fetch first
+  assign fetch_near = step == StepLast - 4'd5;
   assign chip_slot = (step == 4'd2) || (step == 4'd3) || (step == 4'd4);
 
   // Latch the chip numbers

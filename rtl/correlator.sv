@@ -34,6 +34,7 @@ module correlator (
   input  logic [31:0]  code_wdata,
   output logic         code_ack,
   output logic [31:0]  code_rdata,
+  output logic         code_near,
 
   input  logic         bist_request,
   input  logic         bist_write,
@@ -104,6 +105,7 @@ module correlator (
     .prompt_chip(prompt_chip),
     .late_chip(late_chip),
     .fetch_done(fetch_done),
+    .fetch_near(code_near),
     .early(early),
     .prompt(prompt),
     .late(late),

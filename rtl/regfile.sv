@@ -51,6 +51,8 @@ module regfile (
   output logic [31:0]  code_wdata,
   input  logic [3:0]   code_ack,
   input  logic [127:0] code_rdata,
+  input  logic [3:0]   code_near,
+  input  logic         take_near,
 
   output logic         weight_request,
   output logic [5:0]   weight_addr,
@@ -92,14 +94,19 @@ module regfile (
 
   localparam logic [31:0] ID_VALUE = 32'h53544150;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     REGISTER,
+    HOLD,
     CODE,
     WEIGHT
   } access_t;
 
   access_t          access;
+  logic [2:0]       hold;
+  logic             hold_irq;
+  logic             hold_code;
+  logic             phase_wait;
   logic             global_area;
   logic             link_area;
   logic             code_area;
@@ -148,16 +155,46 @@ module regfile (
   end
 
   // Sequence accesses
+  // ack is high in the cycle before the edge at which an access is
+  // acknowledged, the edge that loads rdata for a read. The bridge toggles
+  // its acknowledgement at that edge, and the response ends on the fourth
+  // fabric_clk edge after it, more than three fabric_clk periods (nine
+  // core_clk periods at either grade) later. Most accesses are acknowledged
+  // at edge 6.
+  // - IRQ_STATUS and IRQ_ENABLE writes at edge 10: the level changes at
+  //   edge 6, and four core cycles always hold a fabric_clk edge, so irq has
+  //   followed before the response ends.
+  // - A CODE_PHASE write five edges before its link's code NCO loads the
+  //   phase with the chips fetched for it: at edge 10 for the load at edge
+  //   15. A take at that edge or one of the four after it restarts the
+  //   fetch, and the write then waits for the restarted fetch. The response
+  //   ends at least four edges after the load.
+  assign hold_irq = global_write[IRQ_STATUS] || global_write[IRQ_ENABLE];
+  assign phase_wait = link_area && (addr[6:2] == 5'(CODE_PHASE));
+  assign hold_code = register_write && phase_wait;
+
+  always_comb begin
+    case (access)
+      REGISTER: ack = 1'b1;
+      HOLD: ack = (hold == 3'd0) && (!phase_wait || (code_near[link] && !take_near));
+      CODE: ack = code_ack[code_link];
+      WEIGHT: ack = weight_ack;
+      default: ack = 1'b0;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access <= IDLE;
-      ack <= 1'b0;
+      hold <= 3'd0;
       code_request <= 4'd0;
       weight_request <= 1'b0;
     end else begin
       code_request <= 4'd0;
       weight_request <= 1'b0;
-      ack <= 1'b0;
+      if (hold != 3'd0) begin
+        hold <= hold - 3'd1;
+      end
       case (access)
         IDLE: begin
           if (request && code_area) begin
@@ -166,27 +203,20 @@ module regfile (
           end else if (request && weight_area && !write) begin
             access <= WEIGHT;
             weight_request <= 1'b1;
+          end else if (hold_irq) begin
+            access <= HOLD;
+            hold <= 3'd4;
+          end else if (hold_code) begin
+            access <= HOLD;
+            hold <= 3'd1;
           end else if (request) begin
             access <= REGISTER;
           end
         end
 
-        REGISTER: begin
-          access <= IDLE;
-          ack <= 1'b1;
-        end
-
-        CODE: begin
-          if (code_ack[code_link]) begin
-            access <= IDLE;
-            ack <= 1'b1;
-          end
-        end
-
         default: begin
-          if (weight_ack) begin
+          if (ack) begin
             access <= IDLE;
-            ack <= 1'b1;
           end
         end
       endcase

@@ -99,6 +99,7 @@ module stap #(
   logic [LANES*64-1:0] lane_result;
   logic [LANES-1:0] lane_saturated;
   logic         take;
+  logic         take_near;
   logic [127:0] beam;
 
   bf_schedule #(
@@ -115,7 +116,8 @@ module stap #(
     .lane_enable(lane_enable),
     .lane_half(lane_half),
     .lane_capture(lane_capture),
-    .take(take)
+    .take(take),
+    .take_near(take_near)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
@@ -235,6 +237,7 @@ module stap #(
   logic [31:0]  code_wdata;
   logic [3:0]   code_ack;
   logic [127:0] code_rdata;
+  logic [3:0]   code_near;
 
   for (genvar link = 0; link < 4; link++) begin : gen_link
     correlator u_correlator (
@@ -267,6 +270,7 @@ module stap #(
       .code_wdata(code_wdata),
       .code_ack(code_ack[link]),
       .code_rdata(code_rdata[32*link +: 32]),
+      .code_near(code_near[link]),
       .bist_request(bist_request[2]),
       .bist_write(bist_write[2]),
       .bist_addr(bist_addr[23:16]),
@@ -513,6 +517,8 @@ module stap #(
     .code_wdata(code_wdata),
     .code_ack(code_ack),
     .code_rdata(code_rdata),
+    .code_near(code_near),
+    .take_near(take_near),
     .weight_request(fw_weight_request),
     .weight_addr(fw_weight_addr),
     .weight_ack(fw_weight_ack),

@@ -52,18 +52,23 @@ module weight_store (
     end
   end
 
-  // Hold a firmware read until the engine leaves the shadow
+  // Issue a firmware read at once, or hold it until the engine leaves the
+  // shadow
   logic       fw_pending;
   logic [5:0] fw_addr_q;
+  logic [5:0] fw_read_addr;
   logic       fw_issue;
+  logic       shadow_busy;
 
-  assign fw_issue = fw_pending & ~ws_write & ~ws_read & ~swap;
+  assign shadow_busy = ws_write | ws_read | swap;
+  assign fw_issue = (fw_request | fw_pending) & ~shadow_busy;
+  assign fw_read_addr = fw_pending ? fw_addr_q : fw_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fw_pending <= 1'b0;
       fw_addr_q <= 6'd0;
-    end else if (fw_request) begin
+    end else if (fw_request && shadow_busy) begin
       fw_pending <= 1'b1;
       fw_addr_q <= fw_addr;
     end else if (fw_issue) begin
@@ -85,7 +90,7 @@ module weight_store (
 
   assign lane_go = lane_read & ~(ws_write & ws_write_both);
   assign shadow_read = ws_read | fw_issue;
-  assign shadow_addr = ws_read ? ws_read_addr : fw_addr_q;
+  assign shadow_addr = ws_read ? ws_read_addr : fw_read_addr;
   assign a_active = ~active_b;
 
   assign a_write = ws_write & (active_b | ws_write_both);
@@ -203,14 +208,16 @@ module weight_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ws_read_valid <= 1'b0;
-      fw_ack <= 1'b0;
     end else begin
       ws_read_valid <= shadow_pending[2] & ~shadow_for_fw[2];
-      fw_ack <= shadow_pending[2] & shadow_for_fw[2];
     end
   end
 
   assign ws_read_data = shadow_word;
-  assign fw_data = shadow_word;
+
+  // Hand a firmware read to the register file from the RAM's capture
+  // register, in the cycle before shadow_word would take it
+  assign fw_ack = shadow_pending[2] & shadow_for_fw[2];
+  assign fw_data = shadow_from_b[2] ? b_rdata : a_rdata;
 
 endmodule

@@ -27,4 +27,6 @@ endef
 # their timing left out.
 POPPY ?= poppy
 SIMULATE = $(POPPY) sim --timescale 1ns/1ps
+# One thread each, for runs side by side
+SIMULATE_SERIAL = $(SIMULATE) --threads 1 --build-threads 1
 SIMULATE_NETLIST = $(SIMULATE) -nospecify --threads 1 --build-threads 1

@@ -404,3 +404,4 @@ include mk/activity.mk
 include mk/extra.mk
 include mk/power.mk
 include mk/grade.mk
+include mk/bridge.mk

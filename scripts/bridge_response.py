@@ -214,7 +214,12 @@ def split_table(runs, tests, grades, part):
 
 
 def estimate_rows(runs, tests, grades, thresholds):
-    """First-order gain: the firmware's busy cycles per unit of work scale its pace"""
+    """Threshold after a change, from the busy time of the firmware after the block is enabled.
+
+    A transfer takes a fixed number of fabric cycles and the core's share in
+    between, which ends at the next fabric edge, half a cycle later on average.
+    The firmware fails once its busy time for the same work reaches the time
+    that it takes at the threshold."""
     rows = []
     for grade in grades:
         for test in tests:
@@ -222,22 +227,33 @@ def estimate_rows(runs, tests, grades, thresholds):
             if not matching:
                 continue
             run = stream_part(matching[0])
-            counts, busy, idle = split_run(run)
-            total = sum(busy.values())
-            reads = sum(count for kind, count in counts.items() if kind in READ_KINDS)
-            transfers = sum(count for kind, count in counts.items() if kind != UNTAKEN)
-            core_share = grade / run["fabric"]
-            fewer = {"a": reads, "b": transfers * core_share, "c": reads + transfers * core_share}
-            threshold = thresholds.get((test, grade))
-            row = [f"{test}, {grade_name(grade)}", total, reads, transfers]
+            fabric = run["fabric"]
+            threshold = thresholds.get((test, grade), fabric)
+            fixed = {"": 0.0, "a": 0.0, "b": 0.0, "c": 0.0}
+            core = {"": 0.0, "a": 0.0, "b": 0.0, "c": 0.0}
+            measured = 0
+            for transfer in run["transfers"]:
+                measured += 2 + cycles(transfer)
+                if not taken(transfer):
+                    for change in fixed:
+                        fixed[change] += 2 + cycles(transfer)
+                    continue
+                cycles_fixed = 2 + transfer["request_fabric"] + transfer["end_fabric"] - 1 + 0.5
+                core_ns = (transfer["ack_toggle"] - 0.5) * grade
+                read = transfer["kind"] in READ_KINDS
+                for change in fixed:
+                    fixed[change] += cycles_fixed - (1 if read and change in ("a", "c") else 0)
+                    core[change] += core_ns - (grade if change in ("b", "c") else 0)
+            modelled = fixed[""] * fabric + core[""]
+            busy = fixed[""] * threshold + core[""]
+            row = [f"{test}, {grade_name(grade)}", f"{measured * fabric / 1000:.1f}", f"{modelled / 1000:.1f}",
+                   f"{threshold:.3f}"]
             for change in "abc":
-                ratio = total / (total - fewer[change])
-                if threshold:
-                    row.append(f"{100.0 * (ratio - 1):.1f}% ({threshold * (ratio - 1):+.2f} ns)")
-                else:
-                    row.append(f"{100.0 * (ratio - 1):.1f}%")
+                period = (busy - core[change]) / fixed[change]
+                row.append(f"{period:.2f} ({period - threshold:+.2f})")
             rows.append(row)
-    return table(["Run", "Busy", "Reads", "Transfers", "(a) read -1 fabric", "(b) -1 core", "(c) both"], rows)
+    return table(["Run", "Busy (us)", "Model (us)", "Threshold (ns)", "(a) read -1 fabric", "(b) -1 core",
+                  "(c) both"], rows)
 
 
 def main():
@@ -305,7 +321,7 @@ def main():
         out.append(split_table(runs, tests, grades, lambda run: run))
         out.append("\nAfter the block is enabled:\n")
         out.append(split_table(runs, tests, grades, stream_part))
-        out.append("\nThreshold gain, first order, from the busy cycles after the block is enabled:\n")
+        out.append("\nThreshold after a change, estimated from the busy time after the block is enabled, in ns:\n")
         out.append(estimate_rows(runs, tests, grades, thresholds))
         print("\n".join(out))
     except LogError as error:

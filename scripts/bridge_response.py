@@ -80,6 +80,11 @@ def read_probe_log(path):
                 raise LogError(f"{path}:{line_number}: unparsed line: {line.rstrip()}")
     if run is None or summary is None:
         raise LogError(f"{path}: no run or summary line, so the run did not finish")
+    for transfer in transfers:
+        chain = [transfer[key] for key in ("request_fabric", "request_high", "ack_high", "ack_toggle", "ready_high")]
+        if transfer["response"] == "okay" and transfer["end_edge"] > transfer["address_edge"] + 1 and None in chain:
+            raise LogError(f"{path}: transfer at fabric edge {transfer['address_edge']} ended without every event "
+                           "of the bridge, so the probe misses a signal")
     if summary["transfers"] != len(transfers):
         raise LogError(f"{path}: {len(transfers)} transfers logged, the summary gives {summary['transfers']}")
     return run, transfers, strays

@@ -164,8 +164,9 @@ module bridge_probe (
 
 endmodule
 
-// Probe every bridge, so that the probe's connections fail to elaborate on a
-// bridge without these signals
+// Probe every bridge. Implicit nets are turned off, so that a connection to a
+// signal that the bridge no longer has fails to elaborate.
+`default_nettype none
 bind ahb_bridge bridge_probe u_bridge_probe (
   .fabric_clk(fabric_clk),
   .core_clk(core_clk),
@@ -182,3 +183,4 @@ bind ahb_bridge bridge_probe u_bridge_probe (
   .reg_request(reg_request),
   .reg_ack(reg_ack)
 );
+`default_nettype wire

@@ -128,9 +128,15 @@ to_ns = "$power_to"
 # Clock-domain crossings of the AHB bridge
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_bridge.u_ahb_slave.request_toggle", "u_ahb_bridge.u_bridge_core.ack_toggle"]
+from = ["u_ahb_bridge.u_ahb_slave.request_toggle"]
 stages = 3
-reason = "request and acknowledge toggles cross through three stages, one more than the ready levels"
+reason = "the request toggle crosses through three stages, one more than the ready levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.u_bridge_core.ack_toggle"]
+stages = 2
+reason = "the acknowledge toggle crosses through two stages; its second stage loads hrdata and feeds a third flip-flop in the AHB slave, which raises hreadyout, so the response sees three stages, one more than the ready levels"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -144,8 +150,8 @@ reason = "the transfer is held in the fabric domain until the synchronized reque
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_bridge.u_bridge_core.read_data"]
-reason = "read data is held in the core domain until the synchronized acknowledge toggle has been seen"
+from = ["u_regfile.rdata"]
+reason = "the register file holds its read data from the acknowledge toggle until the next request, and hrdata loads it only when the toggle has reached the synchronizer's second stage"
 
 # Resets
 [[crossing]]

@@ -63,6 +63,11 @@ set_input_delay {*}$core_outside -max 3.8 [get_ports epoch]
 set_input_delay {*}$core_outside -min 0.0 [get_ports epoch]
 
 # AHB-Lite slave
+# hrdata and hresp leave from flip-flops. hreadyout is combinational from
+# four fabric flip-flops (the slave's state, the third acknowledgement stage,
+# the stage after it and the synchronized core ready level), so that the
+# response rises in the cycle in which the acknowledgement arrives; the
+# fabric's 10 ns outside the block hold for it as for the others.
 set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
 set_input_delay {*}$fabric_outside -max 10.0 $ahb_inputs

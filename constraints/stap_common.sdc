@@ -17,25 +17,7 @@ set_clock_uncertainty -setup $fabric_setup_uncertainty [get_clocks fabric_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk fabric_clk}]
 
 # Mode pins
-# Case analysis: test_mode and mbist_mode change only while both resets are
-# asserted, so each mode holds them constant. scan_en is held low outside
-# shift, where it is timed instead. The layout mode holds none of them.
-switch $mode {
-  func {
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports mbist_mode]
-  }
-  shift {
-    set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 0 [get_ports mbist_mode]
-  }
-  mbist {
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 1 [get_ports mbist_mode]
-  }
-}
+source constraints/stap_modes.sdc
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]

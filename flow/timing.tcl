@@ -57,7 +57,12 @@ proc report_slack {stage} {
 # Repair slew, load and fanout. The repair leaves alone every net that case
 # analysis holds constant, such as the RAMs' BIST enables behind mbist_mode,
 # but sign-off holds those nets to their limits too. So the mode pins are
-# freed for the repair and the constraints read again after it.
+# freed for the repair and each mode's case analysis is put back after it.
+# Only the mode-pin section is read again: reading a mode's whole
+# constraints with every mode's corners defined lets its port budgets take
+# as reference a register whose clock that mode's case analysis stops, such
+# as a BIST compare stage in func, and the ports then lose the tree's whole
+# latency.
 proc repair_limits {} {
   global modes design_margin
   foreach mode $modes {
@@ -65,5 +70,10 @@ proc repair_limits {} {
     unset_case_analysis [get_ports {test_mode scan_en mbist_mode}]
   }
   repair_design -case_ports -slew_margin $design_margin -cap_margin $design_margin
-  read_modes
+  foreach mode $modes {
+    set_mode $mode
+    set ::mode $mode
+    source constraints/stap_modes.sdc
+  }
+  set_mode [lindex $modes 0]
 }

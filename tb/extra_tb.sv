@@ -7,7 +7,9 @@ module extra_tb;
   // Clocks and edge counts
   int core_half_ps = 3472;
   int fabric_half_ps = 10425;
+  int fabric_low_ps = 10425;
   int fabric_start_ps = 5100;
+  int fabric_stretch_ps = 0;
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
   longint core_edge = 0;
@@ -92,6 +94,12 @@ module extra_tb;
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns))
       core_half_ps = int'(period_ns * 500.0);
+
+    // An odd fabric period in ps gets the longer half low
+    if ($value$plusargs("fabric_period_ns=%f", period_ns)) begin
+      fabric_half_ps = int'(period_ns * 1000.0) / 2;
+      fabric_low_ps = int'(period_ns * 1000.0) - fabric_half_ps;
+    end
     fork
       forever begin
         #(core_half_ps * 1ps);
@@ -106,7 +114,13 @@ module extra_tb;
           fabric_clk = 1'b1;
           #(fabric_half_ps * 1ps);
           fabric_clk = 1'b0;
-          #(fabric_half_ps * 1ps);
+          #(fabric_low_ps * 1ps);
+
+          // Lengthen one low phase on request, so that a trial sets its own clock phase
+          if (fabric_stretch_ps > 0) begin
+            #(fabric_stretch_ps * 1ps);
+            fabric_stretch_ps = 0;
+          end
         end
       end
     join
@@ -121,6 +135,14 @@ module extra_tb;
 
   function automatic real core_edge_time(longint number);
     return core_half_ps * (2.0 * number - 1.0);
+  endfunction
+
+  // First core edge strictly after a time. An edge at that very time samples
+  // the old value of a signal launched then, so it does not count.
+  function automatic longint core_edge_after(real time_ps);
+    longint whole;
+    whole = longint'(time_ps);
+    return (whole + core_half_ps) / (2 * core_half_ps) + 1;
   endfunction
 
   task automatic wait_ps(real delay);
@@ -177,15 +199,28 @@ module extra_tb;
   logic seen_hreadyout = 1'b1;
   logic seen_hresp = 1'b0;
   logic [31:0] seen_hrdata = '0;
+  logic seen_irq = 1'b0;
+  logic earlier_irq = 1'b0;
+  real fabric_edge_ps = 0.0;
+
+  // Record the last transfer's edges and irq as the master saw them
+  bit awaiting_response = 1'b0;
+  real request_ps = 0.0;
+  real response_end_ps = 0.0;
+  logic response_irq = 1'b0;
+  logic response_irq_before = 1'b0;
 
   always @(negedge fabric_clk) begin
     seen_hreadyout = hreadyout;
     seen_hresp = hresp;
     seen_hrdata = hrdata;
+    earlier_irq = seen_irq;
+    seen_irq = irq;
   end
 
   task automatic fabric_step();
     @(posedge fabric_clk);
+    fabric_edge_ps = now_ps();
     wait_ps(SKEW_PS);
   endtask
 
@@ -224,9 +259,16 @@ module extra_tb;
     // Wait for the response
     error_cycle = 1'b0;
     waits = 0;
+    awaiting_response = 1'b1;
     forever begin
       fabric_step();
+      if (waits == 0)
+        request_ps = fabric_edge_ps;
       if (seen_hreadyout) begin
+        awaiting_response = 1'b0;
+        response_end_ps = fabric_edge_ps;
+        response_irq = seen_irq;
+        response_irq_before = earlier_irq;
         read_data = seen_hrdata;
         if (seen_hresp && error_cycle)
           response = RESPONSE_ERROR;
@@ -237,12 +279,15 @@ module extra_tb;
         return;
       end
       if (error_cycle) begin
+        awaiting_response = 1'b0;
         response = RESPONSE_PROTOCOL;
         return;
       end
       error_cycle = seen_hresp;
-      if (++waits > 200)
+      if (++waits > 200) begin
+        awaiting_response = 1'b0;
         return;
+      end
     end
   endtask
 
@@ -534,6 +579,261 @@ module extra_tb;
     note($sformatf("highest UPDATE_COUNT %0d", highest));
   endtask
 
+  // Clock phase of a write
+  // A write's phase is its lead, the time from the fabric edge at which its
+  // request leaves the slave to its edge 1, the first core edge after that.
+  // The lead lies in (0, core period], and a lead of a whole core period puts
+  // a core edge on the request edge itself.
+  localparam int PHASE_BINS = 25;
+
+  function automatic int core_period_ps();
+    return 2 * core_half_ps;
+  endfunction
+
+  function automatic longint write_lead_ps(real request);
+    return longint'(core_edge_time(core_edge_after(request))) - longint'(request);
+  endfunction
+
+  function automatic int phase_bin(longint lead);
+    return int'(((lead - 1) * PHASE_BINS) / core_period_ps());
+  endfunction
+
+  // Leads of a sweep
+  // Besides a uniform grid, take every lead at which a core edge meets one of
+  // the first 16 fabric edges from the request edge on, and one lead between
+  // each two such meetings. Between two meetings every edge keeps its order,
+  // so the sweep meets every order of the edges in the span of a write,
+  // however the grid falls. A meeting itself counts, because there the
+  // receiving flop of either domain takes the old value.
+  localparam int MEETING_EDGES = 16;
+
+  int leads [$];
+  int meeting_leads = 0;
+
+  function automatic void build_leads(int points);
+    int meetings [$];
+    int period;
+    int previous;
+
+    period = core_period_ps();
+    meetings.push_back(period);
+    for (int number = 1; number <= MEETING_EDGES; number++)
+      meetings.push_back(int'((longint'(number) * (fabric_half_ps + fabric_low_ps) - 1) % period) + 1);
+    meetings = meetings.unique();
+    meetings.sort();
+    meeting_leads = meetings.size();
+
+    leads.delete();
+    previous = 0;
+    foreach (meetings[index]) begin
+      if (meetings[index] - previous > 1)
+        leads.push_back((previous + meetings[index]) / 2);
+      leads.push_back(meetings[index]);
+      previous = meetings[index];
+    end
+    for (int point = 0; point < points; point++)
+      leads.push_back(int'((longint'(period) * (point + 1)) / points));
+    leads = leads.unique();
+    leads.sort();
+  endfunction
+
+  // Aim the next transfer so that its request leaves the slave lead_ps
+  // before core edge edge1, which becomes edge 1 of the write. The earliest
+  // such edge at or after edge1 is taken, and aimed returns it. A transfer
+  // presents its address after the next fabric edge and its request leaves
+  // two edges later, so the low phase of the current fabric cycle is
+  // stretched by less than one fabric period to land on the target.
+  task automatic aim_request(longint edge1, int lead_ps, output longint aimed);
+    real fabric_period;
+    real target;
+    real stretch;
+
+    fabric_period = fabric_half_ps + fabric_low_ps;
+    fabric_step();
+    aimed = (edge1 > core_edge) ? edge1 : core_edge;
+    while (core_edge_time(aimed) - lead_ps < fabric_edge_ps + 3.0 * fabric_period)
+      aimed++;
+    target = core_edge_time(aimed) - lead_ps;
+    while (target - (fabric_edge_ps + 3.0 * fabric_period) >= fabric_period)
+      fabric_step();
+    stretch = target - (fabric_edge_ps + 3.0 * fabric_period);
+    fabric_stretch_ps = int'(stretch);
+  endtask
+
+  // Check that the request left where it was aimed
+  function automatic void check_aim(longint aimed, int lead_ps, string what);
+    real target;
+    target = core_edge_time(aimed) - lead_ps;
+    check(longint'(request_ps) == longint'(target),
+          $sformatf("%s request left the slave at %0.0f ps, aimed at %0.0f ps", what, request_ps, target));
+  endfunction
+
+  // Interrupt level at the end of a write's response
+  // Each trial is an IRQ_ENABLE or IRQ_STATUS write that changes irq,
+  // aimed at one lead of a grid across the core period. At the fabric edge
+  // that ends the response, irq must already stand at the level that follows
+  // from the write. The simulator never misses a synchronizer input, so irq
+  // is also checked one fabric edge earlier. A first stage of the level
+  // synchronizer that misses the change on silicon delays irq by exactly that
+  // edge, so the level must not arrive later than this.
+  localparam int RAISE_BY_ENABLE = 0;
+  localparam int LOWER_BY_ENABLE = 1;
+  localparam int LOWER_BY_CLEAR = 2;
+  localparam logic [8:0] EVENT_BITS = 9'h10F;
+  localparam logic [8:0] UPDATE_BITS = 9'h0F0;
+
+  int irq_trials [3][PHASE_BINS];
+  logic [8:0] irq_status_model = '0;
+  logic [8:0] irq_enable_model = '0;
+  longint last_accepted_edge = -1000;
+
+  function automatic string irq_kind_name(int kind);
+    case (kind)
+      RAISE_BY_ENABLE: return "raise by IRQ_ENABLE";
+      LOWER_BY_ENABLE: return "lower by IRQ_ENABLE";
+      default:         return "lower by IRQ_STATUS clear";
+    endcase
+  endfunction
+
+  // Send one accepted sample and one dropped sample ten edges behind it.
+  // The take sets the dump bits of the links whose code it wraps.
+  task automatic raise_events(logic [8:0] bits, ref logic [31:0] state);
+    logic [31:0] data;
+    longint number;
+
+    number = core_edge + 3;
+    if (number < last_accepted_edge + SAMPLE_PERIOD)
+      number = last_accepted_edge + SAMPLE_PERIOD;
+    drive_sample(number, random_sample(state));
+    drive_sample(number + 10, random_sample(state));
+    last_accepted_edge = number;
+    wait_core_edge(number + TAKE_EDGE + 2);
+    irq_status_model |= bits;
+    read_word(IRQ_STATUS_ADDRESS, data);
+    check(data == {23'd0, irq_status_model},
+          $sformatf("IRQ_STATUS 0x%03h after a take and a drop, expected 0x%03h",
+                    data, irq_status_model));
+  endtask
+
+  task automatic irq_trial(int kind, logic [8:0] value, int lead_ps);
+    logic [15:0] address;
+    logic [8:0] status_after;
+    logic [8:0] enable_after;
+    logic level_before;
+    logic level_after;
+    longint aimed;
+    longint lead;
+    string what;
+
+    // Work out the level after the write
+    status_after = irq_status_model;
+    enable_after = irq_enable_model;
+    if (kind == LOWER_BY_CLEAR) begin
+      address = IRQ_STATUS_ADDRESS;
+      status_after &= ~value;
+    end else begin
+      address = IRQ_ENABLE_ADDRESS;
+      enable_after = value;
+    end
+    level_before = |(irq_status_model & irq_enable_model);
+    level_after = |(status_after & enable_after);
+    what = $sformatf("%s (0x%04h <= 0x%03h)", irq_kind_name(kind), address, value);
+    if (level_after == level_before || level_after != (kind == RAISE_BY_ENABLE))
+      fail($sformatf("%s does not change irq as its kind must", what));
+
+    // Write at the aimed phase
+    aim_request(0, lead_ps, aimed);
+    check(irq == level_before, $sformatf("irq %b before %s, expected %b", irq, what, level_before));
+    write_word(address, {23'd0, value});
+    check_aim(aimed, lead_ps, what);
+    irq_status_model = status_after;
+    irq_enable_model = enable_after;
+
+    // Check irq where the response ends and one fabric edge before
+    lead = write_lead_ps(request_ps);
+    check(response_irq == level_after,
+          $sformatf("irq %b at the end of the response of %s with lead %0d ps, expected %b",
+                    response_irq, what, lead, level_after));
+    check(response_irq_before == level_after,
+          $sformatf("irq %b one fabric_clk edge before the end of the response of %s with lead %0d ps, expected %b",
+                    response_irq_before, what, lead, level_after));
+    irq_trials[kind][phase_bin(lead)]++;
+  endtask
+
+  task automatic test_irq_follow();
+    logic [31:0] state;
+    logic [31:0] data;
+    logic [8:0] pending;
+    logic [8:0] chosen;
+    int points;
+    int lead_ps;
+    int fewest;
+    int total;
+
+    power_on();
+    state = 32'h9E37_79B9;
+    points = 125;
+    void'($value$plusargs("phases=%d", points));
+
+    // Wrap every link's code at every take after the first
+    for (int link = 0; link < LINKS; link++) begin
+      write_word(link_address(link, CODE_LENGTH), 32'd1);
+      write_word(link_address(link, CODE_RATE), 32'h0007_FFFF);
+    end
+    raise_events(IRQ_OVERRUN[8:0], state);
+    write_word(IRQ_STATUS_ADDRESS, 32'h1FF);
+    irq_status_model = '0;
+
+    build_leads(points);
+    note($sformatf("%0d leads, %0d of them where a core edge meets a fabric edge", leads.size(), meeting_leads));
+    foreach (leads[point]) begin
+      lead_ps = leads[point];
+
+      // Set every event bit again once all are cleared
+      pending = irq_status_model & EVENT_BITS;
+      if (pending == '0) begin
+        if ((irq_enable_model & EVENT_BITS) != '0) begin
+          write_word(IRQ_ENABLE_ADDRESS, 32'h0);
+          irq_enable_model = '0;
+        end
+        raise_events(EVENT_BITS, state);
+        pending = irq_status_model & EVENT_BITS;
+      end
+
+      // Take the lowest pending bit, with update bits that never set beside it
+      chosen = pending & -pending;
+      irq_trial(RAISE_BY_ENABLE, chosen | (UPDATE_BITS & 9'(point << 4)), lead_ps);
+      irq_trial(LOWER_BY_ENABLE, UPDATE_BITS & 9'((point + 1) << 4), lead_ps);
+      irq_trial(RAISE_BY_ENABLE, chosen, lead_ps);
+      irq_trial(LOWER_BY_CLEAR, chosen, lead_ps);
+      if (point % 25 == 24)
+        note($sformatf("lead %0d of %0d done, %0d ps", point + 1, leads.size(), lead_ps));
+    end
+
+    // Check the registers against the model
+    read_word(IRQ_STATUS_ADDRESS, data);
+    check(data == {23'd0, irq_status_model},
+          $sformatf("IRQ_STATUS 0x%03h at the end, expected 0x%03h", data, irq_status_model));
+    read_word(IRQ_ENABLE_ADDRESS, data);
+    check(data == {23'd0, irq_enable_model},
+          $sformatf("IRQ_ENABLE 0x%03h at the end, expected 0x%03h", data, irq_enable_model));
+
+    // Report the trials, and fail a kind that missed a phase
+    for (int kind = 0; kind < 3; kind++) begin
+      fewest = irq_trials[kind][0];
+      total = 0;
+      for (int bin = 0; bin < PHASE_BINS; bin++) begin
+        total += irq_trials[kind][bin];
+        if (irq_trials[kind][bin] < fewest)
+          fewest = irq_trials[kind][bin];
+      end
+      note($sformatf("%s: %0d trials, at least %0d in each of %0d phase bins",
+                     irq_kind_name(kind), total, fewest, PHASE_BINS));
+      if (fewest == 0)
+        fail($sformatf("%s met no trial in some phase bin", irq_kind_name(kind)));
+    end
+  endtask
+
   // Start the watchdog and the run
   initial begin
     longint limit_us;
@@ -554,6 +854,7 @@ module extra_tb;
     case (test_name)
       "rates":        test_rates();
       "update_count": test_update_count();
+      "irq_follow":   test_irq_follow();
       default:        fail({"unknown test ", test_name});
     endcase
     finish_run();

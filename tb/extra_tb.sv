@@ -210,12 +210,39 @@ module extra_tb;
   logic response_irq = 1'b0;
   logic response_irq_before = 1'b0;
 
+  // Aim an epoch right after a response
+  bit epoch_armed = 1'b0;
+  longint epoch_edge = 0;
+  real epoch_aim_ps = 0.0;
+
+  task automatic drive_epoch(longint number);
+    if (core_edge > number - 1)
+      fail($sformatf("epoch for edge %0d driven late", number));
+    wait_core_edge(number - 1);
+    core_settle();
+    epoch = 1'b1;
+    wait_core_edge(number);
+    core_settle();
+    epoch = 1'b0;
+  endtask
+
+  // Sample the slave half a period before each edge. A response seen here
+  // ends at the next edge, so an armed epoch can still be aimed at the first
+  // core edge after that end.
   always @(negedge fabric_clk) begin
     seen_hreadyout = hreadyout;
     seen_hresp = hresp;
     seen_hrdata = hrdata;
     earlier_irq = seen_irq;
     seen_irq = irq;
+    if (epoch_armed && awaiting_response && hreadyout) begin
+      epoch_armed = 1'b0;
+      epoch_aim_ps = now_ps() + fabric_low_ps;
+      epoch_edge = core_edge_after(epoch_aim_ps);
+      fork
+        drive_epoch(epoch_edge);
+      join_none
+    end
   end
 
   task automatic fabric_step();
@@ -834,6 +861,182 @@ module extra_tb;
     end
   endtask
 
+  // Code phase after a CODE_PHASE write
+  // Each trial writes a link's CODE_PHASE with its edge 1 aimed at a given
+  // offset before a take and at a lead of a grid across the core period.
+  // An epoch sampled at a core edge after the response ends must copy the
+  // written phase, and so must the live phase after the next take. Both are
+  // the written value advanced by every take after the load edge, which is
+  // edge 15 of the write, or nine edges after a take at edges 7 to 14 that
+  // restarts the fetch.
+  localparam int PHASE_LENGTHS [LINKS] = '{1023, 2047, 511, 8192};
+  localparam logic [31:0] PHASE_RATES [LINKS] = '{32'h0D4B_7E39, 32'h2C61_93A7, 32'h0B17_4D5B, 32'h9E37_79B9};
+  localparam int FIRST_OFFSET = -4;
+  localparam int LAST_OFFSET = 30;
+
+  int restart_trials [7:14];
+  int restart_phases [PHASE_BINS];
+  int phase_writes = 0;
+  int epoch_checks = 0;
+  int live_checks = 0;
+  int takes_before_end = 0;
+  int takes_in_copy = 0;
+
+  function automatic longint take_edge(longint number);
+    return sample_edge(number) + TAKE_EDGE;
+  endfunction
+
+  function automatic longint takes_up_to(longint number);
+    if (number < take_edge(0))
+      return 0;
+    return (number - take_edge(0)) / SAMPLE_PERIOD + 1;
+  endfunction
+
+  // Takes at edges after low and up to high
+  function automatic longint takes_between(longint low, longint high);
+    return takes_up_to(high) - takes_up_to(low);
+  endfunction
+
+  task automatic phase_trial(int link, int offset, int lead_ps, ref logic [31:0] state);
+    logic [31:0] written;
+    logic [31:0] data;
+    logic [31:0] expected;
+    longint length;
+    longint number;
+    longint margin;
+    longint edge1;
+    longint aimed;
+    longint load;
+    longint end_edge;
+    longint next_take;
+    longint takes;
+    string what;
+
+    // Pick a legal phase
+    length = longint'(PHASE_LENGTHS[link]) << 19;
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    written = 32'(longint'(state) % length);
+
+    // Pick the first take that leaves room to aim the write at it
+    margin = (4 * (fabric_half_ps + fabric_low_ps)) / core_period_ps() + 4;
+    number = takes_up_to(core_edge + margin + offset - 2);
+    edge1 = take_edge(number) - offset + 1;
+
+    // Write, with an epoch aimed after the response
+    epoch_armed = 1'b1;
+    aim_request(edge1, lead_ps, aimed);
+    what = $sformatf("link %0d CODE_PHASE <= 0x%08h, take at edge %0d, lead %0d ps",
+                     link, written, offset, lead_ps);
+    check(aimed == edge1, $sformatf("%s aimed at edge %0d, not %0d", what, aimed, edge1));
+    write_word(link_address(link, CODE_PHASE), written);
+    check_aim(aimed, lead_ps, what);
+    check(!epoch_armed && longint'(epoch_aim_ps) == longint'(response_end_ps),
+          $sformatf("%s: epoch aimed at %0.0f ps, response ended at %0.0f ps", what, epoch_aim_ps,
+                    response_end_ps));
+
+    // Find the load edge
+    load = edge1 + 14;
+    for (longint restart = edge1 + 6; restart <= edge1 + 13; restart++)
+      if (takes_between(restart - 1, restart) != 0)
+        load = restart + 9;
+    end_edge = core_edge_after(response_end_ps) - 1;
+    if (takes_between(load, end_edge) != 0)
+      takes_before_end++;
+    if (takes_between(end_edge, epoch_edge + 1) != 0)
+      takes_in_copy++;
+
+    // The epoch copy
+    wait_core_edge(epoch_edge + 2);
+    read_word(link_address(link, EPOCH_CODE_PHASE), data);
+    takes = takes_between(load, epoch_edge + 1);
+    expected = code_phase_after(written, PHASE_RATES[link], PHASE_LENGTHS[link], takes);
+    check(data == expected,
+          $sformatf("%s: EPOCH_CODE_PHASE 0x%08h for an epoch at edge %0d, %0d after the response, expected 0x%08h",
+                    what, data, epoch_edge - edge1 + 1, epoch_edge - end_edge, expected));
+    epoch_checks++;
+
+    // The live phase after the next take
+    next_take = take_edge(takes_up_to((end_edge > core_edge - 1) ? end_edge : core_edge - 1));
+    wait_core_edge(next_take + 1);
+    read_word(link_address(link, CODE_PHASE), data);
+    takes = takes_between(load, next_take);
+    expected = code_phase_after(written, PHASE_RATES[link], PHASE_LENGTHS[link], takes);
+    check(data == expected,
+          $sformatf("%s: CODE_PHASE 0x%08h after the take at edge %0d, expected 0x%08h",
+                    what, data, next_take - edge1 + 1, expected));
+    live_checks++;
+
+    phase_writes++;
+    if (load != edge1 + 14) begin
+      restart_trials[load - 9 - edge1 + 1]++;
+      restart_phases[phase_bin(write_lead_ps(request_ps))]++;
+    end
+  endtask
+
+  task automatic test_phase_ack();
+    logic [31:0] state;
+    int points;
+    int lead_ps;
+    int trial;
+    int fewest;
+    string counts;
+
+    power_on();
+    state = 32'hC2B2_AE35;
+    points = PHASE_BINS;
+    void'($value$plusargs("phases=%d", points));
+
+    for (int link = 0; link < LINKS; link++) begin
+      write_word(link_address(link, CODE_LENGTH), 32'(PHASE_LENGTHS[link]));
+      write_word(link_address(link, CODE_RATE), PHASE_RATES[link]);
+    end
+
+    // Keep a sample every 48 cycles
+    first_sample_edge = core_edge + 2;
+    stream_on = 1'b1;
+    fork
+      sample_stream();
+    join_none
+
+    build_leads(points);
+    note($sformatf("%0d leads, %0d of them where a core edge meets a fabric edge", leads.size(), meeting_leads));
+    trial = 0;
+    foreach (leads[point]) begin
+      lead_ps = leads[point];
+      for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+        phase_trial(trial % LINKS, offset, lead_ps, state);
+        trial++;
+      end
+      if (point % 10 == 9)
+        note($sformatf("lead %0d of %0d done, %0d ps, %0d trials", point + 1, leads.size(), lead_ps, trial));
+    end
+    stream_on = 1'b0;
+
+    // Report the trials, and fail a kind that was never met
+    note($sformatf("%0d writes, %0d epoch copies and %0d live phases checked", phase_writes, epoch_checks,
+                   live_checks));
+    note($sformatf("%0d with a take between the load and the response's end, %0d with a take inside the epoch copy",
+                   takes_before_end, takes_in_copy));
+    counts = "";
+    for (int offset = 7; offset <= 14; offset++) begin
+      counts = {counts, $sformatf(" %0d", restart_trials[offset])};
+      if (restart_trials[offset] == 0)
+        fail($sformatf("no trial with a take at edge %0d of the write", offset));
+    end
+    fewest = restart_phases[0];
+    for (int bin = 0; bin < PHASE_BINS; bin++)
+      if (restart_phases[bin] < fewest)
+        fewest = restart_phases[bin];
+    note($sformatf("restarted fetches by take edge 7 to 14:%s, at least %0d in each of %0d phase bins", counts,
+                   fewest, PHASE_BINS));
+    if (fewest == 0)
+      fail("a phase bin met no restarted fetch");
+    if (epoch_checks == 0 || live_checks == 0 || takes_before_end == 0 || takes_in_copy == 0)
+      fail("a kind of phase check was never met");
+  endtask
+
   // Start the watchdog and the run
   initial begin
     longint limit_us;
@@ -855,6 +1058,7 @@ module extra_tb;
       "rates":        test_rates();
       "update_count": test_update_count();
       "irq_follow":   test_irq_follow();
+      "phase_ack":    test_phase_ack();
       default:        fail({"unknown test ", test_name});
     endcase
     finish_run();

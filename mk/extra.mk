@@ -1,20 +1,24 @@
-# Rate walk and count runs of the RTL
+# Rate walk, count, interrupt and phase write runs of the RTL
 
 EXTRA_SIM := $(BUILD)/extra
 EXTRA_BENCH := tb/stap_tb_pkg.sv tb/extra_tb.sv
-EXTRA_TESTS := rates update_count
+EXTRA_TESTS := rates update_count irq_follow phase_ack
+# Both grades' core periods, with fabric_clk at its own period in each
+EXTRA_PERIODS = $(CORE_PERIOD_NS) $(GRADE_PERIOD_NS)
+EXTRA_PERIOD_NS ?= $(CORE_PERIOD_NS)
+EXTRA_FABRIC_NS := 20.833
 EXTRA_CASES := $(notdir $(wildcard tests/cases/extra/*))
 EXTRA_WALL ?= 300
 
 .PHONY: check-extra check-extra-bad extra-rtl extra-case
 
-# Run the extra bench; $(1) log name, $(2) RTL files, $(3) plusargs.
-# The log ends with the exit status, which the verdict reads.
+# Run the extra bench at EXTRA_PERIOD_NS; $(1) log name, $(2) RTL files,
+# $(3) plusargs. The log ends with the exit status, which the verdict reads.
 define extra_run
 	@mkdir -p $(EXTRA_SIM)
-	@echo "extra: $(1) ($(strip $(3)))"
+	@echo "extra: $(1) ($(strip $(3)) at $(EXTRA_PERIOD_NS) ns)"
 	@{ timeout $(EXTRA_WALL) $(SIMULATE) -DFUNCTIONAL $(addprefix -v ,$(CELL_MODELS)) $(RAM_MODELS) $(2) \
-	  $(EXTRA_BENCH) --top extra_tb $(3) +period_ns=$(CORE_PERIOD_NS); \
+	  $(EXTRA_BENCH) --top extra_tb $(3) +period_ns=$(EXTRA_PERIOD_NS) +fabric_period_ns=$(EXTRA_FABRIC_NS); \
 	  echo "simulator exit $$?"; } > $(EXTRA_SIM)/$(1).log 2>&1
 endef
 
@@ -24,15 +28,18 @@ grep -q '^BENCH PASS' $(1) && grep -q '^simulator exit 0' $(1)
 endef
 
 check-extra: $(RTL_FILES) $(EXTRA_BENCH)
-	@for test in $(EXTRA_TESTS); do \
-	  $(MAKE) --no-print-directory extra-rtl EXTRA_TEST=$$test || exit 1; \
+	@for period in $(EXTRA_PERIODS); do \
+	  for test in $(EXTRA_TESTS); do \
+	    $(MAKE) --no-print-directory extra-rtl EXTRA_TEST=$$test EXTRA_PERIOD_NS=$$period || exit 1; \
+	  done; \
 	done
 	@echo "check-extra: PASS"
 
 extra-rtl:
-	$(call extra_run,$(EXTRA_TEST),$(RTL_FILES),+test=$(EXTRA_TEST))
-	@grep '^\[\|^ERROR\|checks,' $(EXTRA_SIM)/$(EXTRA_TEST).log | tail -6
-	@$(call extra_verdict,$(EXTRA_SIM)/$(EXTRA_TEST).log) || { echo "check-extra: $(EXTRA_TEST) FAIL"; exit 1; }
+	$(call extra_run,$(EXTRA_TEST)_$(EXTRA_PERIOD_NS),$(RTL_FILES),+test=$(EXTRA_TEST))
+	@grep '^\[\|^ERROR\|checks,' $(EXTRA_SIM)/$(EXTRA_TEST)_$(EXTRA_PERIOD_NS).log | tail -6
+	@$(call extra_verdict,$(EXTRA_SIM)/$(EXTRA_TEST)_$(EXTRA_PERIOD_NS).log) || \
+	  { echo "check-extra: $(EXTRA_TEST) at $(EXTRA_PERIOD_NS) ns FAIL"; exit 1; }
 
 # Each case folder holds sed scripts named after the RTL files they change and
 # a file of plusargs, and the bench must report a fault for every case

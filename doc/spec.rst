@@ -17,11 +17,13 @@ The ports and registers are given in the *STAP receiver interface*. The
 reference model in ``model/stap_model.py`` implements every formula given
 here bit for bit.
 
-This text describes release 1.4, which is release 1.3 rated for a core clock
-of 160 MHz (6.25 ns) for a faster grade of the chip. It has release 1.3's
-function, ports and registers, and the same cycle timing at the ports, and
-it still runs in the 144 MHz grade (6.944 ns). Every figure in cycles holds
-in both grades. Where a figure in nanoseconds or the sample rate differs,
+This text describes release 1.5. Release 1.4 rated release 1.3 for a core
+clock of 160 MHz (6.25 ns) for a faster grade of the chip, and release 1.5
+shortens the return half of the AHB bridge's round trip, so that firmware on
+the 48 MHz fabric clock keeps pace with the faster core (section Write
+responses). Release 1.5 has release 1.3's function, ports and registers and
+keeps every edge of section Bench-visible edges, and it still runs in the
+144 MHz grade (6.944 ns). Every figure in cycles holds in both grades. Where a figure in nanoseconds or the sample rate differs,
 the text gives both.
 
 Release 1.2 added an overrun interrupt (bit 8 of ``IRQ_STATUS`` and
@@ -242,10 +244,17 @@ setup and hold window of the first synchronizer stage may miss the request,
 so every edge above can come one core cycle later. Edge 16 therefore falls
 114.6 to 120.8 ns after the ``fabric_clk`` edge that ends the address phase
 at 160 MHz (125.0 to 131.9 ns at 144 MHz), and up to 127.1 ns (138.9 ns)
-when the first stage misses. The response of the write ends at
-edge 19 at the earliest, because the acknowledgement crosses back through
-three ``fabric_clk`` stages, so every take after the response uses the
-written phase.
+when the first stage misses.
+
+A ``CARRIER_PHASE`` write is acknowledged at edge 6, the edge of its load. A
+``CODE_PHASE`` write is acknowledged five edges before the written phase
+loads, at edge 10 for the load at edge 15. When a take restarts the fetch, the
+acknowledgement waits for the restarted fetch and comes at edges 11 to 18.
+The response ends at the fourth ``fabric_clk`` edge after the
+acknowledgement, more than 10 core periods later at 160 MHz and more than 9
+at 144 MHz, so it ends at least four edges after the load. Every take and
+epoch copy after the response therefore uses the written phase (section
+Write responses).
 
 Epoch
 ~~~~~
@@ -579,6 +588,88 @@ longer figure, so they hold in both grades. Four cycles at 160 MHz are only
 25.0 ns, which is 3.6 cycles for a chip that runs the block at 144 MHz.
 Both minimums cover their own domain's release, which needs only the
 asynchronous assertion.
+
+Write responses
+---------------
+
+The register file acknowledges every transfer at a core edge, counted from
+edge 1 as in Phase writes and Bench-visible edges. The bridge toggles its
+acknowledgement at that edge, which is also the edge at which the register
+file loads the read data of a read. The toggle crosses two ``fabric_clk``
+synchronizer stages and a third flip-flop in the slave. ``hrdata`` loads at
+the ``fabric_clk`` edge at which the toggle reaches the third flip-flop,
+``hreadyout`` is high in the cycle after that edge, and the response ends at
+the fourth ``fabric_clk`` edge after the acknowledgement. That edge comes
+more than 62.5 ns and at most 83.3 ns after the acknowledgement (104.2 ns
+when the first stage misses the toggle), which is more than 10 core
+periods at 160 MHz and more than 9 at 144 MHz. The register file's read
+data holds until the next request, which the slave sends only after the
+response.
+
+The table gives, for each kind of write, the edge at which it takes effect
+and the edge at which it is acknowledged. The last two columns give the
+end of the response in ns after the ``fabric_clk`` edge that ends the
+address phase, with the ``fabric_clk`` cycles in parentheses. They hold
+when no first synchronizer stage misses. A missed first stage of the
+request moves the acknowledgement one core edge later, and a missed first
+stage of the acknowledgement adds one ``fabric_clk`` cycle.
+
+============================  ===========================================  ===================  ==================  ==================
+Write                         Takes effect                                 Acknowledged         End, 160 MHz        End, 144 MHz
+============================  ===========================================  ===================  ==================  ==================
+``CTRL``, ``STATUS``,         edge 5, and the engine sees                  edge 6               125.0 (6)           125.0 (6)
+``P_INIT``, ``W_START``,      ``CTRL.restart`` at edge 6
+``W_START_TAP``
+``CARRIER_RATE``,             edge 5 in the register file, and the NCOs    edge 6               125.0 (6)           125.0 (6)
+``CODE_RATE``,                copy a new rate at edge 6
+``AMPLITUDE``
+``CARRIER_PHASE``             edge 6                                       edge 6               125.0 (6)           125.0 (6)
+``CODE_PHASE``                edge 15, or nine edges after a take at       five edges before    145.8 to 208.3      166.7 to 208.3
+                              edges 7 to 14 restarts the fetch (edge 23    the load (edge 10,   (7 to 10)           (8 to 10)
+                              at the latest)                               11 to 18)
+``CODE_LENGTH``               edge 5 in the register file, and in use      edge 6               125.0 (6)           125.0 (6)
+                              with the chips of the fetch that it
+                              restarts, by edge 23 at the latest
+``IRQ_STATUS``,               edge 5, the level register at edge 6         edge 10              145.8 (7)           166.7 (8)
+``IRQ_ENABLE``
+code word                     written to the code RAM at edge 8, and the   edge 11 to 14        166.7 to 187.5      166.7 to 187.5
+                              fetch restarts at edge 6, each up to three                        (8 to 9)            (8 to 9)
+                              edges later while the correlator reads
+                              chips
+============================  ===========================================  ===================  ==================  ==================
+
+An ``IRQ_STATUS`` or ``IRQ_ENABLE`` write waits four core periods after the
+level register changes (25.0 ns at 160 MHz, 27.8 ns at 144 MHz). That is
+longer than one ``fabric_clk`` period, so the acknowledgement's first stage
+takes the toggle at least one ``fabric_clk`` edge after the ``irq``
+synchronizer's first stage has sampled the new level. ``irq`` has therefore
+followed the write before the response ends, also when the first stage of
+the ``irq`` synchronizer misses the change (section Interrupt of the *STAP
+receiver interface*).
+
+A ``CODE_LENGTH`` write needs no wait. Its response ends after edge 15, so
+a take 10 or more edges after the response comes at edge 26 or later, when
+the new length is in use.
+
+Reads are acknowledged at the edge that loads the read data:
+
+============================  ===========================================  =========================  ==================  ==================
+Read                          Value returned                               Acknowledged               End, 160 MHz        End, 144 MHz
+============================  ===========================================  =========================  ==================  ==================
+register                      sampled between edges 5 and 6                edge 6                     104.2 (5)           104.2 (5)
+code window                   read from the code RAM in a cycle that the   edge 11 to 14              145.8 to 166.7      145.8 to 166.7
+                              correlator leaves free                                                  (7 to 8)            (7 to 8)
+weight window                 read from the shadow RAM in the cycle the    edge 9, later while the    from 125.0 (6)      from 125.0 (6)
+                              request arrives, or after the engine's       engine holds the shadow
+                              access
+============================  ===========================================  =========================  ==================  ==================
+
+The weight window read issues to the RAM in the cycle in which its request
+arrives, unless the engine is using the shadow RAM, and is returned from the
+RAM's capture register. In the ``workload`` and ``sweep`` runs the weight
+reads were acknowledged at edges 9 to 29 at 160 MHz and 9 to 30 at 144 MHz,
+and took 6 to 12 and 6 to 13 ``fabric_clk`` cycles (``make
+bridge-response`` at commit 47ead56).
 
 Bench-visible edges
 -------------------

@@ -549,11 +549,12 @@ alone. Each reset reaches the other domain as a ready level through a
 two-stage synchronizer, asserted and released on the receiving clock. Each
 side also holds its own toggle at 0 while the other side is not ready, so
 that a receiver whose synchronizer restarts from 0 after its own reset never
-sees a stale toggle as a new request or acknowledgement. The address, data
-and read-data registers of the bridge have no reset, so a reset on one side
-never changes a word that the other side samples. The
-request and acknowledge toggles of the bridge cross through three stages, one
-more than the ready level from the same side, so that a toggle cleared by a
+sees a stale toggle as a new request or acknowledgement. The bridge's address
+and data registers and the register file's read-data register have no reset,
+so a reset on one side never changes a word that the other side samples. The
+request and acknowledge toggles of the bridge cross through three stages
+(the acknowledgement's third is a flip-flop in the slave), one more than the
+ready level from the same side, so that a toggle cleared by a
 reset always arrives after that side's ready level has fallen. A side acts on
 a toggle change only while the other side's ready level is high, and takes
 the toggle's current value as its reference when that level rises.
@@ -802,7 +803,7 @@ snapshot's write and read registers                        at a write slot, and 
 sample register                                            at an accepted sample, from the port decode
 covariance pairs' read registers                           when the word read differs
 register file's code, weight and read windows, phase data  at a request to the window
-bridge's core-side transfer and read data registers        at a new transfer and at its acknowledgement
+bridge's core-side transfer registers                      at a new transfer
 engine's operands, multipliers, accumulators and           at a load, and while the reciprocal runs
 reciprocal
 =========================================================  ==============================================
@@ -810,7 +811,7 @@ reciprocal
 These registers stay on the free clock, because each clears itself in the
 cycle after it is set and a gate would hold it: ``request_q``, ``write_q``,
 ``bist_request_q``, ``bist_write_q``, ``engine_restart``, the phase-write
-pulses, ``code_request``, ``weight_request``, ``ack``, ``reg_request``,
+pulses, ``code_request``, ``weight_request``, ``reg_request``,
 ``sample_accept``, ``overrun_pulse`` and ``dump_pulse``. The flip-flops of
 the synchronizers and reset synchronizers are never gated.
 

@@ -50,8 +50,10 @@ AHB transfers
 
 The slave takes a transfer when ``hsel``, ``htrans[1]`` and ``hready`` are
 high. It holds ``hreadyout`` low until the core has done the access, which
-takes several ``fabric_clk`` cycles, and takes one transfer at a time. Only
-word transfers are legal. A transfer with ``hsize`` other than 2 ends with
+takes several ``fabric_clk`` cycles, and has one transfer in progress at a
+time. In the last cycle of a response, while ``hreadyout`` is high, the
+slave takes the next address phase, so you can pipeline transfers as
+AHB-Lite allows. Only word transfers are legal. A transfer with ``hsize`` other than 2 ends with
 the two-cycle ERROR response (``hresp`` high with ``hreadyout`` low, then
 with ``hreadyout`` high) and changes nothing. ``haddr[1:0]`` are ignored.
 A write to a read-only or unused address is ignored, and a read of an unused
@@ -68,6 +70,44 @@ the core had already sent the acknowledgement, in which case it ends OKAY
 with valid read data or a completed write. A write that ends with ERROR
 this way may already have been done by the core, so firmware must repeat
 it after the reset.
+
+Response time
+~~~~~~~~~~~~~
+
+A response ends a fixed number of ``fabric_clk`` cycles after the edge that
+ends the address phase, set by the edge at which the core acknowledges the
+transfer (section Write responses of the *STAP receiver specification*). The
+table gives the cycles measured in RTL simulation with ``fabric_clk`` at
+20.833 ns, in the ``workload`` and ``sweep`` runs of the testbench, for
+release 1.5 (``make bridge-response`` at commit 47ead56) and release 1.4
+(run record *Shortening the AHB response*, at commit 0aa2b73). Your own
+address phase and any idle cycles come on top.
+
+==================================  ============  ============  ===============  ===============
+Transfer                            1.5, 160 MHz  1.5, 144 MHz  1.4, 160 MHz     1.4, 144 MHz
+==================================  ============  ============  ===============  ===============
+register read, dump words included  5             5             6 to 7           7
+weight window read                  6 to 12       6 to 13       8 to 14          8 to 15
+register write                      6             6             7                8
+``CARRIER_PHASE`` write             6             6             7                8
+``CODE_LENGTH`` write               6             6             7                8
+``CODE_PHASE`` write                7             8             7                8
+``IRQ_STATUS`` or ``IRQ_ENABLE``    7             8             7                8
+write
+code word write                     8             8             9                9
+==================================  ============  ============  ===============  ===============
+
+Nearly every weight window read takes the shortest time (6.05 cycles on
+average in both grades of release 1.5), and the longer ones wait while the
+weight engine uses the shadow RAM. ``CODE_PHASE``, ``IRQ_STATUS`` and
+``IRQ_ENABLE`` writes are held in the core longer than other writes, so
+that the written phase is in use and ``irq`` has followed when the
+response ends. Neither run reads the code window, so code reads have no
+measured figure. The specification gives 7 to 8 cycles for them from the
+edges. The simulated periods give only a few phases of the two clocks,
+and that section gives the range over every phase. On silicon a
+synchronizer's first stage that misses a toggle adds up to one cycle in
+each direction.
 
 Address map
 -----------
@@ -204,12 +244,18 @@ bit 8 sets"). It checks 2 to 3 fabric cycles from the level register, which
 is the same range one core period later.
 
 After you clear a bit or change ``IRQ_ENABLE``, ``irq`` has followed before
-the response of your write ends. The acknowledgement of the write leaves
-the core one core edge after the level register changes and crosses three
-``fabric_clk`` stages and the slave's state register, one stage more than
-the level. An interrupt handler that clears its bits therefore finds ``irq``
-low when the write completes, unless another enabled bit is set. This
-follows from the stages, and no bench run checks it.
+the response of your write ends. The core acknowledges these two writes at
+edge 10, four core periods after the level register changes at edge 6
+(25.0 ns at 160 MHz, 27.8 ns at 144 MHz). That is longer than a
+``fabric_clk`` period, so the first stage of the ``irq`` synchronizer has
+sampled the new level at least one ``fabric_clk`` edge before the first
+stage of the acknowledgement takes its toggle. The acknowledgement then
+crosses three ``fabric_clk`` stages, one more than the level, and ``irq``
+changes at least one edge before the response ends, even when the first
+stage of the ``irq`` synchronizer misses the change. An interrupt handler
+that clears its bits therefore finds ``irq`` low when the write completes,
+unless another enabled bit is set. The extra bench's ``irq_follow``
+test checks this at both grades.
 
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,14 +3,16 @@ STAP receiver interface
 
 This is what you see at the ports and registers of ``stap``. The function
 behind them and the number formats are in the *STAP receiver specification*.
-It describes release 1.4, which is release 1.3 rated for a 160 MHz core
-clock. Release 1.2 added the overrun interrupt (bit 8 of ``IRQ_STATUS`` and
+It describes release 1.5, which is release 1.4 with a shorter AHB
+response, and release 1.4 is release 1.3 rated for a 160 MHz core clock.
+Release 1.2 added the overrun interrupt (bit 8 of ``IRQ_STATUS`` and
 ``IRQ_ENABLE``) to release 1.1, and release 1.3 is a new layout of release
-1.2's function with lower power. Releases 1.2, 1.3 and 1.4 have the same
-ports, registers and behaviour at the ports, counted in clock cycles, so
-firmware written for release 1.2 runs unchanged on release 1.4. Release 1.4
-also runs in the 144 MHz grade, and where a delay in nanoseconds depends on
-the grade, this text gives both.
+1.2's function with lower power. Releases 1.2 to 1.5 have the same ports,
+registers and behaviour at the ports, counted in core clock cycles, and
+release 1.5 ends most AHB transfers one or two ``fabric_clk`` cycles sooner
+(section AHB transfers). Firmware written for release 1.2 runs unchanged on
+release 1.5. Releases 1.4 and 1.5 also run in the 144 MHz grade, and where
+a delay in nanoseconds depends on the grade, this text gives both.
 
 Ports
 -----
@@ -141,7 +143,7 @@ Offset  Name                Type  Reset        Fields
 ======  ==================  ====  ===========  ==============================================
 
 Bit 8 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` is the overrun interrupt of
-releases 1.2 to 1.4. Release 1.1 reads it as 0 and ignores writes to it.
+releases 1.2 to 1.5. Release 1.1 reads it as 0 and ignores writes to it.
 ``IRQ_STATUS`` bit 8 is set in the cycle of every dropped sample, by the
 event that sets ``STATUS.overrun`` and counts ``OVERRUN_COUNT``, and it is
 still set once the count has saturated. Writing 1 clears it.
@@ -260,17 +262,17 @@ test checks this at both grades.
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ID`` reads 0x53544150 in releases 1.1 to 1.4, and the block has no
+``ID`` reads 0x53544150 in releases 1.1 to 1.5, and the block has no
 revision field. Probe bit 8 of ``IRQ_ENABLE`` to find out whether the block
 has the overrun interrupt:
 
 1. Write 0x100 to ``IRQ_STATUS``, which clears bit 8 alone.
 2. Write your current enables to ``IRQ_ENABLE`` with bit 8 set.
-3. Read ``IRQ_ENABLE``. Bit 8 reads 1 on releases 1.2 to 1.4 and 0 on
+3. Read ``IRQ_ENABLE``. Bit 8 reads 1 on releases 1.2 to 1.5 and 0 on
    release 1.1.
 4. Write your enables back to ``IRQ_ENABLE``.
 
-The probe does not tell releases 1.2, 1.3 and 1.4 apart, because their
+The probe does not tell releases 1.2 to 1.5 apart, because their
 register maps and reset values are the same, and nothing that firmware
 reads differs between them.
 

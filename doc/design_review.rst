@@ -540,3 +540,170 @@ not its outcome.
      - Sign-off's bench check at 6.25 ns (the two runs listed as misses);
        ``make function-144``; the runs of ``workload`` and ``sweep`` at
        other fabric clocks in run record *Closing the 160 MHz grade*
+
+Shorter AHB response
+--------------------
+
+Release 1.5 shortens the return half of the AHB bridge's round trip, so that
+the locked testbench's firmware keeps pace with the core at 160 MHz while
+``fabric_clk`` runs at its specified 20.833 ns. It keeps release 1.4's
+function and ports and every edge of the specification's table of
+bench-visible edges. The plan was reviewed against the requirements and
+against release 1.4's bridge RTL, the specification's sections on phase
+writes, resets and bench-visible edges, the interface's AHB, interrupt and
+meeting tables, and the testbench's transfer task. Each of BR-1 to BR-6 is
+fixed in release 1.5, and BR-7 was found later, by simulation. The last
+column names what covers each finding, not its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BR-1
+     - A slave that registers its response at the edge at which a
+       two-stage synchronizer's output takes the acknowledgement toggle has
+       to decode the first stage, which can be metastable. With the toggle
+       inside that stage's setup window, ``state`` and ``hreadyout`` can
+       take the event while some of the ``hrdata`` enables miss it, and
+       the master reads OKAY with the data of the transfer before. Loading
+       ``hrdata`` combinationally from the read data instead leaves
+       -3.75 ns, the crossing's bound of 6.25 ns against the port's output
+       delay of 10 ns.
+     - serious
+     - The acknowledgement keeps three stages, two in the synchronizer and
+       a third flip-flop in the slave. ``hreadyout`` is raised
+       combinationally from flip-flops in the cycle in which the
+       synchronized acknowledgement reaches the third flip-flop, and
+       ``hrdata`` loads on a qualifier of two flip-flops, the second
+       synchronizer stage against the third flip-flop.
+     - Sign-off's crossing check, whose declaration in
+       ``signoff/stap.toml`` gives the acknowledgement two synchronizer
+       stages and ``hrdata`` a qualified crossing from the register file's
+       read data; the slave's RTL; every run of the locked bench
+   * - BR-2
+     - With ``hreadyout`` combinational while the slave is still in WAIT,
+       an address phase that ends in the response's last cycle is never
+       taken. In the ``registers`` run's pipelined pair, a write of
+       ``W_START`` with the read of ``W_START`` in its data phase, the read
+       is lost and ends OKAY with stale data, and the second pair loses its
+       ``P_INIT`` write.
+     - serious
+     - The slave takes and issues the next transfer in the cycle in which
+       the response rises, as it does in IDLE.
+     - ``+test=registers``, "pipelined transfers"
+   * - BR-3
+     - The plan gave the acknowledgement two stages and cleared the
+       fabric's copy of the core's ready level asynchronously with the core
+       reset. A read waits with ``ack_toggle`` at 1, and ``core_rst_n`` falls
+       between core edges 3 and 6. The cleared toggle reaches the first
+       stage at the next fabric edge, while the falling ready level meets
+       the second stage's setup window and that stage holds 1. The event
+       then fires, and the read ends OKAY with stale data, or a write that
+       was never decoded ends OKAY. RTL simulation hides this. A ready
+       level that falls asynchronously also drives ``legal``, ``accept``
+       and the WAIT state directly, and ``hreadyout`` and ``hresp`` can
+       resolve apart.
+     - serious
+     - No two-stage acknowledgement, and no asynchronous clear across the
+       domains. The fabric's copy of the core's ready level is a two-stage
+       synchronizer cleared only by the fabric reset, one stage shorter
+       than the acknowledgement.
+     - The bridge's RTL structure; sign-off's crossing check;
+       ``+test=resets`` and ``+test=random_resets`` in RTL and in gate
+       simulation
+   * - BR-4
+     - The interface promises that ``irq`` has followed a write of
+       ``IRQ_STATUS`` or ``IRQ_ENABLE`` when its response ends. The level
+       register changes at edge 6, and ``irq`` changes two fabric edges
+       after the first fabric edge past edge 6. No fabric edge lies between
+       core edges 6 and 7 in 70% of clock phases at 160 MHz and 67% at
+       144 MHz (one minus 6.25 / 20.833 and 6.944 / 20.833). A response one
+       cycle shorter then ends at the edge at which ``irq`` changes, or one
+       edge before, and a handler that clears its bit is entered again. No
+       run of the locked bench checks it.
+     - serious
+     - These two writes are acknowledged at core edge 10. Four core periods
+       (25.0 ns at 160 MHz, 27.8 ns at 144 MHz) always contain a fabric
+       edge, so ``irq`` has followed before the response ends, also when
+       the first stage of its synchronizer resolves late.
+     - The extra bench's test ``irq_follow`` at 6.25 and 6.944 ns, and its
+       bad case in ``tests/cases/extra``
+   * - BR-5
+     - A take at edges 7 to 14 of a ``CODE_PHASE`` write restarts the chip
+       fetch, and the written phase then loads as late as edge 23. With the
+       acknowledgement fixed at edge 15 the response can end at edge 22,
+       and an epoch copy at edge 23 still holds the old phase although the
+       write has completed. Release 1.4 has the same gap.
+     - minor
+     - The plan acknowledged the write at the NCO's load. As built, the
+       write is acknowledged five edges before its link's NCO loads the
+       phase, at edge 10 for the load at edge 15, and a take that restarts
+       the fetch at that edge or one of the four after it makes the write
+       wait for the restarted fetch. The response then ends at least four
+       edges after the load. An acknowledgement at the load itself would
+       end the response so late that ``+test=meetings``, "epoch meets a
+       CODE_PHASE write", finds no trial after the transfer.
+     - The extra bench's test ``phase_ack`` at 6.25 and 6.944 ns, with its
+       bad cases in ``tests/cases/extra``
+   * - BR-6
+     - The response saves one cycle of the 8 to 9 that a register read
+       occupies on the bus in release 1.4 (about 12%, run record
+       *Shortening the AHB response*), and weight window reads spend more
+       core cycles than register reads, so the fabric periods at which the
+       bench fails cannot be derived from the count of register reads.
+     - minor
+     - Cycles per transfer and the thresholds are measured before the
+       freeze and after it. Core-side cycles are shortened wherever no
+       bench-visible edge moves: the acknowledgement comes at the edge that
+       loads the read data, and a weight window read issues to the RAM on
+       arrival and returns from the RAM's capture register.
+     - Run record *Shortening the AHB response*; ``make bridge-response``
+       and ``make bridge-thresholds``
+   * - BR-7
+     - Found by simulation. The locked bench's verdict is not monotonic in
+       the fabric period, because its firmware loop, one weight sweep and
+       the interrupt service, runs close to the update period. (a) In the
+       ``workload`` run the epoch measurements lock to swap samples when
+       the loop comes near 1,152 core cycles, and the latency figure never
+       narrows to one value. (b) In the ``sweep`` run at 144 MHz, where the
+       two clocks keep a fixed phase (3:1), faster weight sweeps make link
+       1's first sweep after its update straddle that update. The firmware
+       then waits in its planned straddle of the next update and reaches
+       link 1 again only after the link's second update. From then on the
+       bench keeps choosing link 1 and never reads the last sets of the
+       other links.
+     - serious
+     - The thresholds are reported as pass maps over fabric periods, not
+       as one threshold per run. The ``sweep`` run's miss at 144 MHz is
+       listed in the README's open items.
+     - ``make bridge-thresholds``, which writes the pass map of both runs
+       at both grades; ``make bridge-response``, whose ``sweep`` run at
+       6.944 ns fails at 20.833 ns
+
+The measurements of release 1.5 were made at commit 47ead56, whose RTL is
+that of cc7b40c, and release 1.4's are in the run record *Shortening the
+AHB response* (commit 0aa2b73). ``make bridge-response`` gives a register
+read 5 ``fabric_clk`` cycles in both grades, against 6.955 on average at
+160 MHz and 7 at 144 MHz in release 1.4, and a weight window read 6.05 on
+average against 8.030 and 8.081. The measured saving per register read is
+two cycles, more than the one of BR-6, because the acknowledgement toggle
+also moved from edge 7 to edge 6. ``IRQ_STATUS``, ``IRQ_ENABLE`` and
+``CODE_PHASE`` writes take as long as in release 1.4, 7 cycles at 160 MHz
+and 8 at 144 MHz.
+
+``make bridge-thresholds`` at the same commit gives the pass maps of BR-7.
+At 20.833 ns the ``workload`` run passes in both grades, and the ``sweep``
+run passes at 160 MHz and fails at 144 MHz. There the ``sweep`` run fails
+at every scanned period from 19.4 to 21.5 ns, and its log at 20.833 ns
+reports four weight sets that were never read consistently ("link 0 weight
+set 2 was never read consistently"). The ``workload`` run at 160 MHz fails
+at 22.0 and 22.5 ns because the latency never narrows ("latency of link 0
+at ordinary samples only known to lie in 33 to 56" at 22.0 ns), passes from 23.0 to
+26.95 ns apart from 26.35 to 26.65 ns, and fails from 27.0 ns. The scan
+steps by 0.5 ns below the last 1 ns before its first fail, so it can miss a
+narrower failing stretch there.

@@ -554,8 +554,8 @@ and data registers and the register file's read-data register have no reset,
 so a reset on one side never changes a word that the other side samples. The
 request and acknowledge toggles of the bridge cross through three stages
 (the acknowledgement's third is a flip-flop in the slave), one more than the
-ready level from the same side, so that a toggle cleared by a
-reset always arrives after that side's ready level has fallen. A side acts on
+ready level from the same side, so that a toggle cleared by a reset always
+arrives after that side's ready level has fallen. A side acts on
 a toggle change only while the other side's ready level is high, and takes
 the toggle's current value as its reference when that level rises.
 

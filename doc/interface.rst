@@ -55,8 +55,8 @@ high. It holds ``hreadyout`` low until the core has done the access, which
 takes several ``fabric_clk`` cycles, and has one transfer in progress at a
 time. In the last cycle of a response, while ``hreadyout`` is high, the
 slave takes the next address phase, so you can pipeline transfers as
-AHB-Lite allows. Only word transfers are legal. A transfer with ``hsize`` other than 2 ends with
-the two-cycle ERROR response (``hresp`` high with ``hreadyout`` low, then
+AHB-Lite allows. Only word transfers are legal. A transfer with ``hsize``
+other than 2 ends with the two-cycle ERROR response (``hresp`` high with ``hreadyout`` low, then
 with ``hreadyout`` high) and changes nothing. ``haddr[1:0]`` are ignored.
 A write to a read-only or unused address is ignored, and a read of an unused
 address returns 0, both with OKAY.
@@ -76,9 +76,10 @@ it after the reset.
 Response time
 ~~~~~~~~~~~~~
 
-A response ends a fixed number of ``fabric_clk`` cycles after the edge that
-ends the address phase, set by the edge at which the core acknowledges the
-transfer (section Write responses of the *STAP receiver specification*). The
+The time from the ``fabric_clk`` edge that ends the address phase to the
+edge that ends the response is set by the core edge at which the transfer
+is acknowledged (section Write responses of the *STAP receiver
+specification*). The
 table gives the cycles measured in RTL simulation with ``fabric_clk`` at
 20.833 ns, in the ``workload`` and ``sweep`` runs of the testbench, for
 release 1.5 (``make bridge-response`` at commit 47ead56) and release 1.4
@@ -107,7 +108,7 @@ that the written phase is in use and ``irq`` has followed when the
 response ends. Neither run reads the code window, so code reads have no
 measured figure. The specification gives 7 to 8 cycles for them from the
 edges. The simulated periods give only a few phases of the two clocks,
-and that section gives the range over every phase. On silicon a
+and the specification's section gives the range over every phase. On silicon a
 synchronizer's first stage that misses a toggle adds up to one cycle in
 each direction.
 

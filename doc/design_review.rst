@@ -703,7 +703,7 @@ at every scanned period from 19.4 to 21.5 ns, and its log at 20.833 ns
 reports four weight sets that were never read consistently ("link 0 weight
 set 2 was never read consistently"). The ``workload`` run at 160 MHz fails
 at 22.0 and 22.5 ns because the latency never narrows ("latency of link 0
-at ordinary samples only known to lie in 33 to 56" at 22.0 ns), passes from 23.0 to
-26.95 ns apart from 26.35 to 26.65 ns, and fails from 27.0 ns. The scan
+at ordinary samples only known to lie in 33 to 56" at 22.0 ns). It passes
+from 23.0 to 26.95 ns apart from 26.35 to 26.65 ns, and fails from 27.0 ns. The scan
 steps by 0.5 ns below the last 1 ns before its first fail, so it can miss a
 narrower failing stretch there.

@@ -41,14 +41,14 @@ set die_step_y 2.0
 set core_margin_x 1.92
 set core_margin_y 1.68
 
-# The outline is fixed at the derivation of release 1.4's netlist,
-# synthesized at 6.25 ns (52%, 1.5 to 1): die 2,376 x 1,584 um, keep-out
-# 396 um square. The floorplan stage still derives the outline of the
+# The outline is fixed at the derivation of release 1.5's netlist,
+# synthesized at 6.25 ns (52%, 1.5 to 1): die 2,373 x 1,582 um, keep-out
+# 395.5 um square. The floorplan stage still derives the outline of the
 # current netlist, but only prints it beside the starting utilization in the
 # fixed one.
-set die_width 2376.0
-set die_height 1584.0
-set keepout_side 396.0
+set die_width 2373.0
+set die_height 1582.0
+set keepout_side 395.5
 
 # Floorplan: regions. Channels are sized from the registers of the units that
 # sit in them, scaled by the design's ratio of all cell area to register area.

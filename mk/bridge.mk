@@ -8,6 +8,9 @@ BRIDGE_JOBS ?= 8
 # The thresholds of an earlier release, run again beside the scan
 BRIDGE_POINTS ?= 19.1,19.4,20.75,20.8,20.833
 BRIDGE_WALL ?= 600
+# A uniform grid reported as a pass map: LOW,HIGH,STEP in ns, from the
+# specified 20.833 ns to 5% above it, and below it by the same
+BRIDGE_MAP ?= 19.8,21.9,0.05
 BRIDGE_BENCH := tb/stap_tb_pkg.sv tb/stap_tb.sv
 BRIDGE_FILES := $(RTL_FILES)
 BRIDGE_COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- rtl tb || echo " with changes")
@@ -58,7 +61,7 @@ bridge-response: $(BRIDGE_FILES) $(BRIDGE_BENCH)
 bridge-thresholds: $(BRIDGE_FILES) $(BRIDGE_BENCH)
 	@rm -rf $(BRIDGE_SIM)/thresholds
 	python3 scripts/bridge_thresholds.py --command "$(BRIDGE_COMMAND) --top stap_tb" \
-	  --folder $(BRIDGE_SIM)/thresholds --points $(BRIDGE_POINTS) --jobs $(BRIDGE_JOBS) --wall $(BRIDGE_WALL) \
+	  --folder $(BRIDGE_SIM)/thresholds --points $(BRIDGE_POINTS) --map $(BRIDGE_MAP) --jobs $(BRIDGE_JOBS) --wall $(BRIDGE_WALL) \
 	  --tests $(subst $(BRIDGE_SPACE),$(BRIDGE_COMMA),$(strip $(BRIDGE_TESTS))) \
 	  --periods $(subst $(BRIDGE_SPACE),$(BRIDGE_COMMA),$(strip $(BRIDGE_PERIODS))) --commit "$(BRIDGE_COMMIT)" \
 	  --caption "make bridge-thresholds$(if $(BRIDGE_CASE), BRIDGE_CASE=$(BRIDGE_CASE))" > $(BRIDGE_SIM)/thresholds.rst

@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--fine", type=float, default=0.05)
     parser.add_argument("--margin", type=float, default=1.0, help="span below the first fail run at the fine step")
     parser.add_argument("--points", default="", help="more fabric periods to run, for example earlier thresholds")
+    parser.add_argument("--map", default="", help="LOW,HIGH,STEP: a uniform grid of fabric periods to run and "
+                        "report as a pass map, for example around the specified period")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--wall", type=int, default=600, help="seconds a run may take")
     parser.add_argument("--commit", default="unknown")
@@ -95,6 +97,14 @@ def main():
 
     # Scan coarsely, widening the range upwards until each combination fails at the top
     extra = [round(float(point), 3) for point in arguments.points.split(",") if point]
+    band = []
+    if arguments.map:
+        try:
+            low, high, step = (float(value) for value in arguments.map.split(","))
+        except ValueError:
+            parser.error(f"--map {arguments.map}: give LOW,HIGH,STEP in ns")
+        band = grid(low, high, step)
+        extra += band
     run({combination: grid(arguments.low, arguments.high, arguments.coarse) + extra for combination in combinations})
     for attempt in range(4):
         wider = {}
@@ -172,6 +182,23 @@ def main():
         if row is header:
             print(rule)
     print(rule)
+    if band:
+        rows = []
+        for combination in combinations:
+            failing = [fabric for fabric in band if verdicts[combination][fabric] != "pass"]
+            rows.append([combination[0], GRADES.get(combination[1], f"{combination[1]:g} ns"),
+                         f"{len(band) - len(failing)} of {len(band)}",
+                         ", ".join(f"{fabric:.3f}" for fabric in failing) or "none"])
+        header = ["Run", "Grade", "Passes", "Fails at (ns)"]
+        widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+        rule = "  ".join("=" * width for width in widths)
+        print(f"\nPass map from {band[0]:.3f} to {band[-1]:.3f} ns at {arguments.map.split(',')[2]} ns.\n")
+        print(rule)
+        for row in [header] + rows:
+            print("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
+            if row is header:
+                print(rule)
+        print(rule)
     if errors:
         for error in errors:
             print(f"bridge-thresholds: {error}", file=sys.stderr)

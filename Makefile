@@ -6,11 +6,6 @@ THREADS ?= 4
 # it as +period_ns; the constraints and design.json give it too
 CORE_PERIOD_NS := 6.25
 
-# At 6.25 ns the locked testbench's workload passes only with fabric_clk at
-# 20.75 ns or less, because its firmware falls behind (tb/pending). Checks
-# that need the workload's core activity, not the firmware's pace, run it
-# there, as sign-off's power run does.
-WORKLOAD_FABRIC_PERIOD_NS := 20.75
 SIGNOFF_JOBS ?= $(THREADS)
 ROUTE_THREADS ?= $(THREADS)
 EQUIVALENCE_WALL ?= 1800

@@ -13,8 +13,7 @@ define activity_run
 	@mkdir -p $(ACTIVITY_SIM)
 	@echo "activity: $(1)"
 	@{ timeout $(ACTIVITY_WALL) $(SIMULATE) -DFUNCTIONAL $(addprefix -v ,$(CELL_MODELS)) $(RAM_MODELS) $(2) \
-	  $(ACTIVITY_BENCH) --top stap_tb +test=workload +period_ns=$(CORE_PERIOD_NS) \
-	  +fabric_period_ns=$(WORKLOAD_FABRIC_PERIOD_NS); \
+	  $(ACTIVITY_BENCH) --top stap_tb +test=workload +period_ns=$(CORE_PERIOD_NS); \
 	  echo "simulator exit $$?"; } > $(ACTIVITY_SIM)/$(1).log 2>&1
 endef
 

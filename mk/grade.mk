@@ -68,9 +68,7 @@ own-checks: check-grade-144 function-144
 own-checks-bad: check-grade-144-bad
 
 # Sign-off's bench, gate simulation, coverage and mutant checks of the 144 MHz
-# grade: design.json with core_clk and every run at 6.944 ns. At 6.25 ns the
-# workload and sweep runs miss (tb/pending), and coverage and mutants need
-# every run to pass.
+# grade: design.json with core_clk and every run at 6.944 ns.
 GRADE_DESIGN := $(BUILD)/design_144.json
 
 $(GRADE_DESIGN): design.json

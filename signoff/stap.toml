@@ -4,17 +4,12 @@ patience = 3
 
 # The workload's stream gives power and IR; make power-mbist sets the BIST
 # run and its window instead. make function-144 gives the design file of the
-# 144 MHz grade.
-#
-# At 6.25 ns the locked testbench's workload run misses with fabric_clk at
-# 20.85 ns (tb/pending), and a run that misses gives no activity. Power and
-# IR therefore take the workload with fabric_clk at 20.75 ns, the nearest
-# period at which it passes. The core's stream is the same, and only the
-# firmware's reads fall on other core cycles.
+# 144 MHz grade. The workload runs with fabric_clk at the bench's own
+# period, 20.833 ns.
 [vars]
 design_file = "design.json"
 power_mode = "func"
-power_run = "+test=workload +period_ns=6.25 +fabric_period_ns=20.75"
+power_run = "+test=workload +period_ns=6.25"
 power_from = "stream_start_ns"
 power_to = "stream_end_ns"
 

@@ -60,6 +60,7 @@ bridge-response: $(BRIDGE_FILES) $(BRIDGE_BENCH)
 
 bridge-thresholds: $(BRIDGE_FILES) $(BRIDGE_BENCH)
 	@rm -rf $(BRIDGE_SIM)/thresholds
+	@mkdir -p $(BRIDGE_SIM)
 	python3 scripts/bridge_thresholds.py --command "$(BRIDGE_COMMAND) --top stap_tb" \
 	  --folder $(BRIDGE_SIM)/thresholds --points $(BRIDGE_POINTS) --map $(BRIDGE_MAP) --jobs $(BRIDGE_JOBS) --wall $(BRIDGE_WALL) \
 	  --tests $(subst $(BRIDGE_SPACE),$(BRIDGE_COMMA),$(strip $(BRIDGE_TESTS))) \

@@ -687,7 +687,7 @@ column names what covers each finding, not its outcome.
 
 The measurements of release 1.5 were made at commit 47ead56, whose RTL is
 that of cc7b40c, and release 1.4's are in the run record *Shortening the
-AHB response* (commit 0aa2b73). ``make bridge-response`` gives a register
+AHB response* (commit f162bde). ``make bridge-response`` gives a register
 read 5 ``fabric_clk`` cycles in both grades, against 6.955 on average at
 160 MHz and 7 at 144 MHz in release 1.4, and a weight window read 6.05 on
 average against 8.030 and 8.081. The measured saving per register read is

@@ -83,7 +83,7 @@ specification*). The
 table gives the cycles measured in RTL simulation with ``fabric_clk`` at
 20.833 ns, in the ``workload`` and ``sweep`` runs of the testbench, for
 release 1.5 (``make bridge-response`` at commit 47ead56) and release 1.4
-(run record *Shortening the AHB response*, at commit 0aa2b73). Your own
+(run record *Shortening the AHB response*, at commit f162bde). Your own
 address phase and any idle cycles come on top.
 
 ==================================  ============  ============  ===============  ===============

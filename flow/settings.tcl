@@ -135,12 +135,15 @@ set port_buffer sg13g2_buf_4
 
 # Repair margins in ns, and in percent of the slew and load limits. Sign-off
 # reads the slow corner's wires with 12% more capacitance than the
-# extraction here, so limits keep 20% in hand, and setup repair aims 0.15 ns
-# above the 0.02 ns of the hold repair: the frozen layout met +0.381 ns in
-# the flow and +0.232 ns in sign-off. The RAMs' hold times rise
+# extraction here, so limits keep half in hand: at 20%, release 1.5's
+# register read multiplexer kept a nand4 driving 63 fF at 1.14 ns of slew
+# across the die, which sign-off's wires made 1.27 ns, and the routed layout
+# met +0.094 ns in the flow and missed by 0.065 ns in sign-off. Setup repair
+# aims 0.15 ns above the 0.02 ns of the hold repair: the frozen layout met
+# +0.381 ns in the flow and +0.232 ns in sign-off. The RAMs' hold times rise
 # with clock slew, so their clock pins get 0.1 ns of hold uncertainty beyond
 # the 0.05 ns of the registers.
-set design_margin 20
+set design_margin 50
 set setup_margin 0.17
 set hold_margin 0.02
 set sram_hold_uncertainty 0.15

@@ -204,6 +204,8 @@ estimates and take exact ones from ``stap.v`` with the SPEF.
 =======  ==============  ================  ================  ================
 Release  Clock           slow (ns)         typical (ns)      fast (ns)
 =======  ==============  ================  ================  ================
+1.5      ``core_clk``    1.603             1.052             0.732
+1.5      ``fabric_clk``  0.330             0.212             0.148
 1.4      ``core_clk``    1.469             0.949             0.657
 1.4      ``fabric_clk``  0.349             0.224             0.155
 1.3      ``core_clk``    1.902             1.225             0.839
@@ -216,8 +218,8 @@ Release  Clock           slow (ns)         typical (ns)      fast (ns)
 
 Release 1.4 has clock trees of its own, with a tree below each of its 240
 clock gates, and each RAM's clock pins lead its read capture registers by
-about 0.5 ns at the slow corner. Use the release 1.4 figures with the
-release 1.4 views.
+about 0.5 ns at the slow corner. Release 1.5 is a new layout of the same
+scheme. Use each release's figures with its own views.
 
 Port budgets
 ------------

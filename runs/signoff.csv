@@ -1,20 +1,27 @@
 name,figure,value
+stap,bench_adapt_interval_cycles,4608
+stap,bench_adapt_latency_cycles,1008
 stap,bench_bist_end_ns,128309
-stap,bench_bist_start_ns,401
-stap,bench_cycles,53527
-stap,cell_area_um2,1.437e+06
-stap,core_area_um2,3.73914e+06
-stap,die_area_um2,3.76358e+06
-stap,excepted_endpoints,34496
+stap,bench_bist_start_ns,381
+stap,bench_cycles,58104
+stap,bench_latency_cycles,50
+stap,bench_latency_spread_cycles,0
+stap,bench_sample_period_cycles,48
+stap,bench_stream_end_ns,352335
+stap,bench_stream_start_ns,237434
+stap,cell_area_um2,1.43105e+06
+stap,core_area_um2,3.73384e+06
+stap,die_area_um2,3.75409e+06
+stap,excepted_endpoints,34430
 stap,exceptions,16
-stap,hold_slack_ns,0.044187
+stap,hold_slack_ns,0.068651
 stap,max_delays_ns,67.083
 stap,period_ns,6.25
-stap,power_mw,58.5869
-stap,setup_slack_ns,0.404919
-stap,synth_cells,57268
-stap,timed_endpoints,99441
-stap,wire_length_um,5.09882e+06
+stap,power_mw,61.2855
+stap,setup_slack_ns,0.106573
+stap,synth_cells,56984
+stap,timed_endpoints,99244
+stap,wire_length_um,5.05787e+06
 stap_eco,bench_adapt_interval_cycles,4608
 stap_eco,bench_adapt_latency_cycles,1008
 stap_eco,bench_bist_end_ns,142543

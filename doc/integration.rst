@@ -127,25 +127,25 @@ the chip's grid down to the taps adds to it. TopMetal2's global density
 rule (TM2.c, 25%) is left to the chip, whose straps must meet it over the
 block's area too.
 
-The figures below come from the sign-off of release 1.4 (a clean-checkout
-``make signoff`` at commit ef761d2), with ``core_clk`` at 160 MHz. Power is
-an estimate, because sign-off computes it at the typical corner only, from
-the activity of the bench's workload. That run had ``fabric_clk`` at
-20.75 ns, 0.4% faster than 48 MHz, because the bench's firmware falls
-behind at 48 MHz (see Clocks). ``doc/spares_ir.rst`` gives the places of
-the worst drops.
+The figures below come from the sign-off of release 1.5 (a clean-checkout
+``make signoff`` at commit 7a454c6), with ``core_clk`` at 160 MHz and
+``fabric_clk`` at 48 MHz. Power is an estimate, because sign-off computes
+it at the typical corner only, from the activity of the bench's workload.
+``doc/spares_ir.rst`` gives the places of the worst drops.
 
 =======================================  ==================================
 Figure                                   Value
 =======================================  ==================================
-Power at the workload (estimate)         58.59 mW, about 49 mA at 1.2 V
-Power in memory BIST (estimate)          50.70 mW
-Static drop at the workload              0.53% on ``VDD``, 0.46% on ``VSS``
-Static drop at 1.25 times the workload   0.67% on ``VDD``, 0.57% on ``VSS``
-Static drop in memory BIST               0.32% on ``VDD``, 0.32% on ``VSS``
+Power at the workload (estimate)         61.29 mW, about 51 mA at 1.2 V
+Power in memory BIST (estimate)          52.32 mW
+Static drop at the workload              0.48% on ``VDD``, 0.71% on ``VSS``
+Static drop at 1.25 times the workload   0.59% on ``VDD``, 0.88% on ``VSS``
+Static drop in memory BIST               0.29% on ``VDD``, 0.42% on ``VSS``
 =======================================  ==================================
 
-Release 1.3 drew 54.95 mW at the workload at 144 MHz.
+Release 1.4 drew 58.59 mW at the workload with ``fabric_clk`` at
+20.75 ns, and release 1.3 54.95 mW at 144 MHz. The rise of 2.70 mW at 160 MHz
+was not broken down by group.
 
 Keep-out
 --------
@@ -184,14 +184,14 @@ holds in both grades. Release 1.3's views are those of that grade.
 
 Firmware that reads every weight set and every dump must keep up with the
 core. At 160 MHz the core publishes them in 11% fewer ``fabric_clk``
-cycles than at 144 MHz, and the testbench's firmware, which reads each
-weight set in 26 transfers and each dump in 7 between its other accesses,
-falls behind with ``fabric_clk`` at 48 MHz: it misses weight sets and
-reads a dump after the next one has replaced part of it. Its workload
-kept up with ``fabric_clk`` at 20.75 ns (48.2 MHz) and its densest run
-with 19.1 ns (52.4 MHz). Your firmware must read a link's dump before
-that link's next dump, one code period later, so read only what you need,
-or run ``fabric_clk`` faster.
+cycles than at 144 MHz. Release 1.5 answers a register read in 5
+``fabric_clk`` cycles and a weight read in 6 (interface, section AHB
+transfers), and the testbench's firmware, which reads each weight set in
+26 transfers and each dump in 7, keeps up with ``fabric_clk`` at 48 MHz:
+its workload and densest runs pass at every period from 20.6 to 21.9 ns
+(45.7 MHz), 5% slower than 48 MHz (run record *Shortening the AHB
+response*). Your firmware must read a link's dump before that link's next
+dump, one code period later, so read only what you need.
 
 Each clock pin drives a tree inside the block. Its latency, from the pin to
 the block's registers, is read from the Liberty models (the clock tree path

@@ -249,3 +249,24 @@ was written for it, and it stays a survivor.
 None of the new runs is part of the mutant check, which runs only the
 locked bench with the plusargs of ``design.json``. Sign-off will therefore
 go on listing all seven as survivors.
+
+Release 1.5
+-----------
+
+Release 1.5's RTL gives a new draw. At 6.25 ns, in the release run at
+commit 7a454c6, the mutant check caught 26 of 30 mutants and 17 of 20 in
+control logic. The survivors are 14, 16, 18 and 27:
+
+* 14 holds weight RAM a's request high in every cycle in which it is the
+  active bank (``a_active ? lane_go : shadow_read`` stuck at 1 in
+  ``rtl/weight_store.sv``). The extra reads return words that nothing
+  captures, so the ports do not change. The activity check's bad case
+  ``shadow_request_stuck`` reproduces it and fails: 55,575 weight RAM
+  reads in the workload against 16,842 in the schedule.
+* 16 and 18 are the mutants of the same numbers above, which the extra
+  bench catches with its bad cases.
+* 27 inverts the last stage of the request toggle's synchronizer, as
+  described above, and stays a survivor.
+
+As before, sign-off's check runs only the locked bench, so it goes on
+listing all four.

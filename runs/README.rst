@@ -48,13 +48,22 @@ Run                        Stage         WNS     TNS     Hold    Overflow  DRC  
 `speed_grade`_             route_global  0.343   0.000   0.050   213       --   2,489,094
 `speed_grade`_             final         0.377   0.000   0.037   213       0    2,489,094
 `release_1_4`_             sign-off      0.405   0.000   0.044   213       0    2,489,094
+`bridge_response`_         --            --      --      --      --        --   --
+`release_1_5`_ (first)     final         0.013   0.000   0.064   59        0    2,497,710
+`release_1_5`_ (first)     sign-off      -0.065  -0.206  0.062   59        0    2,497,710
+`release_1_5`_             final         0.204   0.000   0.061   175       0    2,483,139
+`release_1_5`_             sign-off      0.107   0.000   0.069   175       0    2,483,139
 =========================  ============  ======  ======  ======  ========  ===  ===========
 
 The hold figure of ``place_first`` is at the slow corner with ideal clocks,
 before the clock tree. From ``speed_retime`` on, every figure is at the
 160 MHz grade's 6.25 ns. The ``speed_retime`` rows time release 1.3's
 layout at that period, first with the project's own timer and then with
-sign-off's timing check alone.
+sign-off's timing check alone. The ``bridge_response`` row is a record of
+RTL simulations and has no layout figures. The first ``release_1_5`` rows
+are the build of the release 1.5 netlist in the project's checkout with the
+limit repair fixed and 20% of the slew and load limits in hand; the others
+are the release run.
 
 .. _place_first: place_first.rst
 .. _cts_distance: cts_distance.rst
@@ -78,6 +87,8 @@ sign-off's timing check alone.
 .. _power_recovery: power_recovery.rst
 .. _release_1_3: release_1_3.rst
 .. _power_breakdown: power_breakdown.rst
+.. _bridge_response: bridge_response.rst
+.. _release_1_5: release_1_5.rst
 .. _speed_retime: speed_retime.rst
 .. _speed_grade: speed_grade.rst
 .. _release_1_4: release_1_4.rst

@@ -31,7 +31,7 @@ LOGS := $(BUILD)/logs
 
 .PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail \
   spares cts decap route_global route_detail eco finish gds views signoff ci ci-bench ci-flow check-layers \
-  own-checks own-checks-bad check-layout check-spares check-decap check-clocks check-ir power-mbist \
+  own-checks own-checks-bad check-layout check-shift-order check-spares check-decap check-clocks check-ir power-mbist \
   flow-ci design-checks timing endpoint-classes check-floorplan check-floorplan-bad equivalence picture picture-final FORCE
 
 synth: $(BUILD)/synth/stap.v
@@ -331,7 +331,28 @@ check-ir:
 check-layers: $(BUILD)/final/stap.gds
 	python3 scripts/check_layers.py $(BUILD)/final/stap.gds
 
-own-checks: check-layout check-spares check-decap check-clocks check-ir check-layers check-reset-x check-mbist check-scan
+# Paths between the clocks in shift, at both corners, each corner and
+# constraint file in a session of its own: under the committed constraints
+# every one meets setup and hold, and with both clocks on one edge
+# (tests/cases/shift_one_edge.sdc) paths from fabric_clk to core_clk must
+# miss hold
+SHIFT_ORDER_JOBS := committed:constraints/stap_shift.sdc:slow committed:constraints/stap_shift.sdc:fast \
+  one_edge:tests/cases/shift_one_edge.sdc:slow one_edge:tests/cases/shift_one_edge.sdc:fast
+
+check-shift-order: $(BUILD)/final/stap.def
+	@mkdir -p $(LOGS)
+	@logs=""; pids=""; \
+	for job in $(SHIFT_ORDER_JOBS); do \
+	  set -- $$(echo $$job | tr : ' '); \
+	  log=$(LOGS)/shift_order_$$1_$$3.log; logs="$$logs $$log"; \
+	  LABEL=$$1 SDC=$$2 CORNER=$$3 $(LAYOUT) flow/shift_order.tcl > $$log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status -eq 0 ] || { for log in $$logs; do tail -5 $$log; done; exit 1; }; \
+	python3 scripts/shift_order.py $$logs
+
+own-checks: check-layout check-spares check-decap check-clocks check-ir check-layers check-reset-x check-mbist check-scan \
+  check-shift-order
 
 # The cases in tests/cases break each check on purpose
 define must_fail

@@ -8,13 +8,21 @@ if {$mode ne "shift" && $core_period != $func_core_period} {
   error "core_clk runs at $core_period ns in $mode, not at the functional $func_core_period ns"
 }
 
-# Clocks
+# Clocks. In shift, fabric_clk rises fabric_rise after core_clk, in the
+# order that the integration notes ask of the tester (section Timing in
+# shift); in the other modes both waveforms start at 0.
+set hold_uncertainty 0.05
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+if {$mode eq "shift"} {
+  create_clock -name fabric_clk -period $fabric_period \
+    -waveform [list $fabric_rise [expr {$fabric_rise + $fabric_period / 2}]] [get_ports fabric_clk]
+} else {
+  create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+}
 
 set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup $fabric_setup_uncertainty [get_clocks fabric_clk]
-set_clock_uncertainty -hold 0.05 [get_clocks {core_clk fabric_clk}]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks {core_clk fabric_clk}]
 
 # Mode pins
 source constraints/stap_modes.sdc
@@ -86,7 +94,10 @@ if {$mode eq "shift"} {
   set scan_budget [expr {$func_core_period / 4}]
 }
 
-# Scan enable, timed in shift for both shift and capture
+# Scan enable, timed in shift for both shift and capture. The integration
+# notes ask for its changes within 10 ns after a fabric_clk rise, so that a
+# capture cycle holds it low over a core_clk rise and the fabric_clk rise
+# after it; its budget from core_clk's edges is timed as well.
 set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$fabric_outside -max $scan_budget -add_delay [get_ports scan_en]
@@ -108,19 +119,35 @@ set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[7]}]
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0.0 [get_ports fabric_rst_n]
 
-# Asynchronous reset inputs: assertion is asynchronous and release passes a
-# two-stage synchronizer, so each port is bounded to one period of its own
-# clock and has no hold check.
+# Asynchronous reset inputs. In func and mbist assertion is asynchronous and
+# release passes a two-stage synchronizer; in shift test_mode bypasses the
+# synchronizers, and the tester holds both resets released through shift and
+# capture (integration notes, Timing in shift). So each port is bounded to
+# one period of its own clock and has no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fabric_rst_n]
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # Clock crossings
-# Every path between the clocks ends in a synchronizer or in a word that is
-# held until a synchronized toggle reports it, so each direction is bounded
-# to one core period, the shorter one, and has no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+if {$mode eq "shift"} {
+  # In a scan capture every register holds what the scan load put there, so
+  # no word is held for the other side. The paths between the clocks are
+  # therefore timed, setup and hold, in the tester's order: fabric_clk
+  # fabric_rise after core_clk, to within order_window either way, which is
+  # added to each clock's uncertainty.
+  foreach {from to setup} [list core_clk fabric_clk $fabric_setup_uncertainty \
+                               fabric_clk core_clk $core_setup_uncertainty] {
+    set_clock_uncertainty -setup [expr {$setup + $order_window}] -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $order_window}] -from [get_clocks $from] -to [get_clocks $to]
+  }
+} else {
+  # In func and mbist every path between the clocks ends in a synchronizer
+  # or in a word that is held until a synchronized toggle reports it, so
+  # each direction is bounded to one core period, the shorter one, and has
+  # no hold check.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+}

@@ -120,33 +120,47 @@ workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
-# Clock-domain crossings of the AHB bridge
+# Clock-domain crossings of the AHB bridge. In func and mbist each has the
+# structure its reason gives. In shift a capture holds no word for the other
+# side, and the paths are timed instead in the order that the tester keeps
+# (constraints/stap_common.sdc, section Clock crossings).
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_bridge.u_ahb_slave.request_toggle"]
+modes = ["func", "mbist"]
 stages = 3
 reason = "the request toggle crosses through three stages, one more than the ready levels"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_bridge.u_bridge_core.ack_toggle"]
+modes = ["func", "mbist"]
 stages = 2
 reason = "the acknowledge toggle crosses through two stages; its second stage loads hrdata and feeds a third flip-flop in the AHB slave, which raises hreadyout, so the response sees three stages, one more than the ready levels"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_bridge.u_ahb_slave.fabric_up", "u_ahb_bridge.u_bridge_core.core_up", "u_regfile.irq_level"]
+modes = ["func", "mbist"]
 reason = "ready levels of each reset and the interrupt level, two stages on the receiving clock"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_bridge.u_ahb_slave.address", "u_ahb_bridge.u_ahb_slave.write", "u_ahb_bridge.u_ahb_slave.wdata"]
+modes = ["func", "mbist"]
 reason = "the transfer is held in the fabric domain until the synchronized request toggle has been seen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regfile.rdata"]
+modes = ["func", "mbist"]
 reason = "the register file holds its read data from the acknowledge toggle until the next request, and hrdata loads it only when the toggle has reached the synchronizer's second stage"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_bridge.u_ahb_slave.request_toggle", "u_ahb_bridge.u_bridge_core.ack_toggle", "u_ahb_bridge.u_ahb_slave.fabric_up", "u_ahb_bridge.u_bridge_core.core_up", "u_regfile.irq_level", "u_ahb_bridge.u_ahb_slave.address", "u_ahb_bridge.u_ahb_slave.write", "u_ahb_bridge.u_ahb_slave.wdata", "u_regfile.rdata"]
+modes = ["shift"]
+reason = "in shift the tester raises fabric_clk 20 ns after core_clk, to within 2 ns, in shift and capture alike, and these paths are timed in that order for setup and hold"
 
 # Resets
 [[crossing]]
@@ -159,7 +173,7 @@ reason = "asserted asynchronously, released through each domain's two-stage rese
 scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives every flop's reset and holds it during shift and capture"
+reason = "test_mode bypasses the reset synchronizers, so each reset port reaches its flops directly, and the tester holds both resets released through shift and capture"
 
 # Inputs that the function does not need
 [[allow]]

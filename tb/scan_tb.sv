@@ -51,15 +51,17 @@ module scan_tb;
     return random_state;
   endfunction
 
-  // One shift or capture cycle of 40 ns. Both clocks run at the shift
-  // period, but fabric_clk rises 10 ns after core_clk, so that the paths
-  // between the clocks, which have no hold check, capture in a fixed order.
-  // Inputs change and outputs are sampled 5 ns before core_clk rises.
+  // One shift or capture cycle of 40 ns, with the clocks in the order that
+  // the integration notes ask of the tester (section Timing in shift):
+  // fabric_clk rises 20 ns after core_clk, as its complement. Inputs change
+  // and outputs are sampled 5 ns after fabric_clk rises, 15 ns before
+  // core_clk rises, so a capture cycle (scan_en low) spans a core_clk rise
+  // and the fabric_clk rise 20 ns after it.
   task automatic clock_cycle();
-    #5 core_clk = 1'b1;
-    #10 fabric_clk = 1'b1;
-    #10 core_clk = 1'b0;
-    #10 fabric_clk = 1'b0;
+    #15 core_clk = 1'b1;
+    fabric_clk = 1'b0;
+    #20 core_clk = 1'b0;
+    fabric_clk = 1'b1;
     #5;
   endtask
 

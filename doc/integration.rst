@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``stap`` is a hard block of 2,376 x 1,584 um with an L-shaped footprint.
-The square of 396 um at its northeast corner is kept out for the chip's
+``stap`` is a hard block of 2,373 x 1,582 um with an L-shaped footprint.
+The square of 395.5 um at its northeast corner is kept out for the chip's
 sample-clock PLL, and the block holds no shape there. The block draws on
 Metal1 to TopMetal1 and leaves TopVia2 and TopMetal2 to the chip, whose
 TopMetal2 straps feed it at five supply pins a rail. It has two
@@ -18,23 +18,23 @@ The origin of the GDS, the LEF and the DEF is the die's southwest corner.
 ========  ======================================  =============
 Item      Corners (um)                            Size (um)
 ========  ======================================  =============
-Die       (0, 0) to (2,376, 1,584)                2,376 x 1,584
-Keep-out  (1,980, 1,188) to (2,376, 1,584)        396 x 396
+Die       (0, 0) to (2,373, 1,582)                2,373 x 1,582
+Keep-out  (1,977.5, 1,186.5) to (2,373, 1,582)    395.5 x 395.5
 ========  ======================================  =============
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of release 1.4 into
+``make views`` writes the hand-off views of release 1.5 into
 ``build/stap/views``. It reads the final database and runs the layout tool
 once for the netlists, the abstract and the constraints, and once for each
 corner. The GDS comes from ``make gds``, which merges the kit's cell and RAM
 layouts into the final DEF and adds density fill, and the hand-off folder
-holds it beside the other views. The views of release 1.4 were built from a
-clean checkout of commit ef761d2, and they time the block with ``core_clk``
-at 6.25 ns. Release 1.4's outline is 3 x 2 um larger than release 1.3's,
-and its pins and supply taps moved with it, so the chip's floorplan must
-take the new LEF abstract.
+holds it beside the other views. The views of release 1.5 were built in its
+release run, from a clean checkout of commit 7a454c6, and they time the
+block with ``core_clk`` at 6.25 ns. Release 1.5's outline is 3 x 2 um
+smaller than release 1.4's, and its pins and supply taps moved with it, so
+the chip's floorplan must take the new LEF abstract.
 
 =======================  ============================================  ==========================================================
 File                     Contents                                      What you do with it
@@ -93,7 +93,7 @@ Ports                                              Edge   Layer      Position
 ``mbist_mode``, ``mbist_done``, ``mbist_fail``
 ``epoch``                                          south  Metal2     below the correlators
 ``scan_in``, ``scan_out``                          south  Metal2     below each chain's ends
-``fabric_clk``, ``fabric_rst_n``, ``h*``, ``irq``  south  Metal2     below the keep-out, x 1,980 to 2,358
+``fabric_clk``, ``fabric_rst_n``, ``h*``, ``irq``  south  Metal2     below the keep-out, x 1,978 to 2,363
 ``VDD``, ``VSS``                                   top    TopMetal1  see Power below
 =================================================  =====  =========  ======================================
 
@@ -101,8 +101,8 @@ Power
 -----
 
 The block's grid has a Metal1 rail on every row and vertical TopMetal1
-straps 6 um wide. A ``VDD`` strap stands every 95.04 um from x = 47.52 um,
-and a ``VSS`` strap 47.52 um east of each. The RAMs have Metal5 straps of
+straps 6 um wide. A ``VDD`` strap stands every 94.92 um from x = 47.46 um,
+and a ``VSS`` strap 47.46 um east of each. The RAMs have Metal5 straps of
 their own that join TopMetal1. Below the keep-out the straps stop south of
 it.
 
@@ -113,11 +113,11 @@ strap of the chip.
 =====  ====================  ====================
 Tap    ``VDD`` pin (um)      ``VSS`` pin (um)
 =====  ====================  ====================
-1      (237.60, 396.00)      (285.12, 396.00)
-2      (1,188.00, 396.00)    (1,235.52, 396.00)
-3      (2,138.40, 396.00)    (2,185.92, 396.00)
-4      (712.80, 1,188.00)    (760.32, 1,188.00)
-5      (1,663.20, 1,188.00)  (1,710.72, 1,188.00)
+1      (237.30, 395.50)      (284.76, 395.50)
+2      (1,186.50, 395.50)    (1,233.96, 395.50)
+3      (2,135.70, 395.50)    (2,183.16, 395.50)
+4      (711.90, 1,186.50)    (759.36, 1,186.50)
+5      (1,661.10, 1,186.50)  (1,708.56, 1,186.50)
 =====  ====================  ====================
 
 Connect the chip's straps to these pins only, because the block's IR
@@ -310,15 +310,15 @@ Scan test
 
 The block has full scan on ``sg13g2_sdfrbpq_1`` flip-flops in eight chains,
 ``scan_in[i]`` to ``scan_out[i]``. The lengths below come from the scan
-stitch of the release 1.4 run. Every flip-flop of the block, the overrun
+stitch of the release 1.5 run. Every flip-flop of the block, the overrun
 interrupt's two among them, is on a chain.
 
-==========  ==============  =======
+==========  ==============  ==============
 Chains      Clock           Flops
-==========  ==============  =======
-0 to 6      ``core_clk``    1,687
-7           ``fabric_clk``  97
-==========  ==============  =======
+==========  ==============  ==============
+0 to 6      ``core_clk``    1,682 to 1,683
+7           ``fabric_clk``  95
+==========  ==============  ==============
 
 The stitch writes the chain order to ``build/stap/scan_chains.txt``, one
 line a chain with its clock and its flops from ``scan_in`` on. Repair may

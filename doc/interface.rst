@@ -68,10 +68,11 @@ phase ends at the first or second edge gets ERROR, one at the third or
 fourth edge can get either response, and one at the fifth or later is
 taken. A transfer that waits
 for its acknowledgement when the core reset arrives ends with ERROR, unless
-the core had already sent the acknowledgement, in which case it ends OKAY
-with valid read data or a completed write. A write that ends with ERROR
-this way may already have been done by the core, so firmware must repeat
-it after the reset.
+``core_rst_n`` falls after the second ``fabric_clk`` edge that follows the
+acknowledgement (one edge later on silicon when a first synchronizer stage
+misses), in which case it ends OKAY with valid read data or a completed
+write. A write that ends with ERROR this way may already have been done by
+the core, so firmware must repeat it after the reset.
 
 Response time
 ~~~~~~~~~~~~~
@@ -142,6 +143,8 @@ Offset  Name                Type  Reset        Fields
 0x024   ``CYCLE``           RO    0            free-running core cycle counter
 0x028   ``MBIST_STATUS``    RO    0            0 done, 1 fail, 31..16 fail for RAM 0 to 15
 ======  ==================  ====  ===========  ==============================================
+
+Bits outside the fields read 0, and writes to them are ignored.
 
 Bit 8 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` is the overrun interrupt of
 releases 1.2 to 1.5. Release 1.1 reads it as 0 and ignores writes to it.
@@ -357,8 +360,9 @@ weights
 update or an initialization                                                            values at the next initialization"
 ``CTRL.m`` written during an        The update keeps the m it started with, and the    ``meetings``, "CTRL write meets an
 update                              next one uses the new value.                       update"
-``CTRL.enable`` cleared during an   The update ends, with its swap at the next         ``meetings``, "CTRL write meets an
-update                              accepted sample and its copy.                      update"
+``CTRL.enable`` cleared during an   The update runs to its end, with its swap 21       ``meetings``, "CTRL write meets an
+update                              samples after the snapshot and its copy, as for a  update"
+                                    cleared ``CTRL.adapt`` bit.
 A link's ``CTRL.adapt`` bit         The update runs to its end, with its swap 21       ``meetings``, "adapt bit cleared during an
 cleared during its update           samples after the snapshot and its copy, so        update"
                                     ``UPDATE_COUNT`` rises by 2. The bit is read only
@@ -380,16 +384,18 @@ clear it
 ``IRQ_STATUS`` bit 8 set by a       The bit stays set, as ``STATUS.overrun`` does.     ``overrun_irq``, "drop meets an IRQ_STATUS
 dropped sample in the cycle that                                                       clear"
 you clear it
-A sample during a core reset        Ignored. The first sample after the reset is       ``overrun``, "samples during a core
-                                    accepted.                                          reset"
+A sample during a core reset        Ignored, as are samples at edges 0 and 1 after     ``overrun``, "samples during a core
+                                    the reset (section Sample input and tap line of    reset"
+                                    the specification).
 A sample during the start-up        Accepted into the tap line, and its beam outputs   ``meetings``, "sample meets the
 initialization                      are 0.                                             initialization"
 A transfer during a core reset, or  ERROR, and nothing is written.                     ``resets``, "writes taken at edge", and
 at the first or second                                                                 ``random_resets``
 ``fabric_clk`` edge after it ends
-A transfer that waits for its       ERROR, unless the core had already sent the        ``resets``, "core reset in each cycle of
-acknowledgement when the core       acknowledgement. A write that ends with ERROR may  a transfer" and "ended OKAY and"
-reset arrives                       have been done, so repeat it after the reset.
+A transfer that waits for its       ERROR, or OKAY when ``core_rst_n`` falls late      ``resets``, "core reset in each cycle of
+acknowledgement when the core       enough after the acknowledgement (section AHB      a transfer" and "ended OKAY and"
+reset arrives                       transfers). A write that ends with ERROR may have
+                                    been done, so repeat it after the reset.
 A transfer during a fabric reset,   Not seen: the slave's own reset synchronizer       ``resets``, "writes during and right
 or at the first or second edge      still holds it, and ``hreadyout`` stays high.      after the resets"
 after ``fabric_rst_n`` rises

@@ -48,7 +48,11 @@ adaptation slot        1,152      cycles given to one link's RLS update
 adaptation interval    4,608      cycles between two updates of one link
 =====================  =========  ==================================================
 
-Only ``LANES = 2`` keeps up with a sample every 48 cycles.
+Only ``LANES = 2`` keeps up with a sample every 48 cycles. With
+``LANES = 1`` the lanes read the 42 words twice, at edges 1 to 84, the take
+is at edge 92 for every link and weight set, the swap comes at the 11th
+sample after the snapshot sample (1,056 cycles), and the snapshot of update
+*k* of link *l* is sample 12 (4\ *k* + *l*).
 
 Data flow
 ---------
@@ -119,8 +123,9 @@ edge. A sample that comes earlier is dropped: it does not enter the tap line,
 bit of ``STATUS`` is set. The same event also sets bit 8 of
 ``IRQ_STATUS``, the overrun interrupt, which release 1.1 does not have
 (section Interrupt of the *STAP receiver interface*). A dropped sample does
-not load the input register. The first sample after a core reset is always
-accepted.
+not load the input register. Samples at edges 0 and 1 after the core reset
+(edge 0 is the first ``core_clk`` edge after ``core_rst_n`` rises) are
+ignored, and the first from edge 2 on is accepted.
 
 Beamformer
 ----------
@@ -130,11 +135,12 @@ For each link *l* and every accepted sample, the beamformer computes::
     acc_l = sum over k of conj(w_lk) * x_k           (exact)
     y_l   = sat16(acc_l >>> 8)                       (I and Q each)
 
-A clamp sets the sticky ``bf_sat`` bit. The weights are those of the active
-weight RAM at the time of the sample (see Weight RAMs below). While the
-start-up initialization runs (``STATUS.init_done = 0``) the lanes read no
-weights, and a sample whose weight reads (edges 1 to 42) overlap the
-initialization has every ``y_l`` equal to 0.
+A clamp sets the sticky ``bf_sat`` bit, at the take of the sample whose
+beam clamps. The weights are those of the active weight RAM at the time of
+the sample (see Weight RAMs below). While the start-up initialization runs
+(``STATUS.init_done = 0``) the lanes read no weights, and a sample whose
+edge 1 is at or before the edge at which ``init_done`` sets has every
+``y_l`` equal to 0.
 
 Weight word ``21p + k`` (p = 0, 1 and k = 0 to 20) holds tap *k* of link *p*
 in bits 31..0 and of link *p + 2* in bits 63..32, each weight with I in the
@@ -262,7 +268,8 @@ Epoch
 ``epoch`` is registered at the port (edge *t*) and again next to the
 correlators (edge *t + 1*). At edge *t + 2* every correlator copies ``phi``
 and ``theta`` to ``EPOCH_CODE_PHASE`` and ``EPOCH_CARRIER_PHASE``. The copies
-therefore include every take at edges up to *t + 1*. With the take at edge
+therefore include every take at edges up to *t + 1*. Every edge *t* at
+which ``epoch`` is sampled high makes a copy at *t + 2*. With the take at edge
 50 after ``sample_valid``, an epoch sampled at edge 49 or later sees the new
 phase, and one at edge 48 or earlier the old one. The latency is measured at
 the ports this way.
@@ -274,14 +281,16 @@ Schedule
 ~~~~~~~~
 
 A slot timer starts a slot every 1,152 cycles once the engine is idle, and
-the slots visit links 0, 1, 2 and 3 in turn. While ``CTRL.enable`` is 0 the
-timer is held, so the first slot starts in the cycle after firmware sets it.
-With a stream that starts within one sample period of that write and
-continues every 48 cycles, the snapshot of link *l*'s *k*-th update is
-sample ``24 (4k + l)``, counting the first sample after the write as sample
-0. A link whose bit in
-``CTRL.adapt`` is clear, or any link while ``CTRL.enable`` is clear, gets an
-idle slot. The bit is read only at the slot start, so clearing it during an
+the slots visit links 0, 1, 2 and 3 in turn. A slot that falls due during an
+initialization or a copy starts in the cycle after the engine is idle, and
+the timer counts 1,152 cycles from that start. While ``CTRL.enable`` is 0 no
+slot starts, the timer is held and the sequence returns to link 0, so the
+first slot after every write that sets ``CTRL.enable`` is link 0's, in the
+cycle after the write. With a stream that starts within one sample period
+of that write and continues every 48 cycles, the snapshot of link *l*'s
+*k*-th update is sample ``24 (4k + l)``, counting the first sample after the
+write as sample 0. A link whose bit in ``CTRL.adapt`` is clear gets an idle
+slot. The bit is read only at the slot start, so clearing it during an
 update ends neither the update nor its swap and copy.
 
 Counting the edge at which the slot starts as edge 0, the engine reads the
@@ -306,7 +315,7 @@ P update, 231 entries, one read and one write       about 245
 a cycle
 w update, written to the shadow weight RAM          about 35
 wait for the next accepted sample and swap          up to 48
-copy the new weights into the new shadow            about 25
+copy the new weights into the new shadow            up to 30 (Weight RAMs)
 ==================================================  ======================
 
 The engine must end its shadow write within 1,000 cycles of the snapshot
@@ -315,7 +324,8 @@ least 1,008 cycles (21 sample periods) after the snapshot sample and after
 the shadow write has ended. With samples every 48 cycles the new weights are
 therefore used from exactly 21 samples after the snapshot sample on, which
 makes the schedule independent of the engine's internal timing. The snapshot
-sample is the first accepted sample after the slot starts. ``SNAP_CYCLE`` holds the
+sample is the first accepted sample whose edge 0 is the slot's start edge or
+later. ``SNAP_CYCLE`` holds the
 value of ``CYCLE`` between edges 0 and 1 of the snapshot sample, and
 ``SWAP_CYCLE`` the value between edges 0 and 1 of the first sample that uses
 the new weights. The adaptation latency is ``SWAP_CYCLE - SNAP_CYCLE``, and the
@@ -343,7 +353,7 @@ and ``-rnd(v)`` differ when the discarded bits are exactly one half). Lambda is
 2. ``alpha = sum over i of (x_iI u_iI + x_iQ u_iQ)`` (exact).
 3. ``den = alpha + 2^23 - 2^(23-m)``. If ``den < 2^22`` it is set to
    ``2^22`` and the link's sticky ``sat`` bit is set.
-4. ``r = min(floor(2^39 / den), 2^17 - 1)``.
+4. ``r = min(floor(2^39 / den), 2^17 - 1)``. The limit of r sets no bit.
 5. ``e = sat18(rnd(d * 2^8 - sum over k of conj(w_k) * x_k, 5))``.
 6. ``k_i = sat18(rnd(u_i * r, 16))`` for each part.
 7. For every stored entry, ``i <= j``, in row order:
@@ -352,6 +362,9 @@ and ``-rnd(v)`` differ when the discarded bits are exactly one half). Lambda is
    ``P'_ij = sat24(t + (t >>> m) + (t >>> 2m))``, else ``P'_ij = sat24(t)``.
    On the diagonal the imaginary part is written as 0.
 8. ``w'_k = sat16(w_k + rnd(k_k * conj(e), 18))``.
+
+A clamp in any step sets the link's sticky ``sat`` bit before the swap of
+the update.
 
 The ``hold`` flag of a link is set after an update in which the largest real
 part of the new diagonal reaches ``2^22`` (half of full scale) and is cleared
@@ -372,7 +385,8 @@ abandons any update in progress and initializes:
 * every pair's read role points to RAM ``a``, and RAM ``a`` of each pair is
   written with ``P = P_INIT * I`` (real diagonal, all else 0);
 * both weight RAMs get ``w_lk = W_START`` for ``k = W_START_TAP`` and 0 for
-  every other tap, for every link;
+  every other tap, for every link, so values of ``W_START_TAP`` above 20
+  give every start weight 0;
 * the ``hold`` flags clear, and the slot sequence restarts at link 0;
 * every link's ``UPDATE_COUNT`` clears to 0.
 
@@ -384,8 +398,11 @@ after it and still mix weight sets, so firmware does not write
 signed 24-bit value, and the reset value 0x400000 (1.0) gives a loading that
 one snapshot can overcome. ``P_INIT``, ``W_START`` and ``W_START_TAP`` take
 effect at the next initialization, so firmware writes them and then
-``CTRL.restart``. It takes about 250
-cycles. The first slot starts once it is done.
+``CTRL.restart``. The initialization ends within 250 cycles of the edge at
+which the engine sees the restart (edge 6 of the write), or of edge 0 after
+a core reset, and the first slot starts once it is done. A ``CTRL.restart``
+changes nothing else: ``SNAP_CYCLE``, ``SWAP_CYCLE``, the NCOs, the dumps
+and ``DUMP_COUNT`` keep their values.
 
 Weight RAMs
 ~~~~~~~~~~~
@@ -398,7 +415,8 @@ weights into the new shadow, so that both RAMs agree again.
 
 ``UPDATE_COUNT`` of link *l* increments when the engine starts writing the
 shadow and again when the copy after the swap ends. It is odd while the
-shadow is changing. Firmware that reads the count before and after a sweep of
+shadow is changing. The copy ends, and ``UPDATE_COUNT`` turns even, within
+30 cycles of edge 0 of the swap sample. Firmware that reads the count before and after a sweep of
 the shadow weights, and gets the same even value both times, has read one
 consistent weight set.
 
@@ -625,14 +643,14 @@ Write                         Takes effect                                 Ackno
 ``CODE_RATE``,                copy a new rate at edge 6
 ``AMPLITUDE``
 ``CARRIER_PHASE``             edge 6                                       edge 6               125.0 (6)           125.0 (6)
-``CODE_PHASE``                edge 15, or nine edges after a take at       five edges before    145.8 to 208.3      166.7 to 208.3
-                              edges 7 to 14 restarts the fetch (edge 23    the load (edge 10,   (7 to 10)           (8 to 10)
+``CODE_PHASE``                edge 15, or nine edges after a take at       five edges before    145.8 to 208.3      145.8 to 208.3
+                              edges 7 to 14 restarts the fetch (edge 23    the load (edge 10,   (7 to 10)           (7 to 10)
                               at the latest)                               11 to 18)
 ``CODE_LENGTH``               edge 5 in the register file, and in use      edge 6               125.0 (6)           125.0 (6)
                               with the chips of the fetch that it
                               restarts, by edge 23 at the latest
-``IRQ_STATUS``,               edge 5, the level register at edge 6         edge 10              145.8 (7)           166.7 (8)
-``IRQ_ENABLE``
+``IRQ_STATUS``,               edge 5, the level register at edge 6         edge 10              145.8 (7)           145.8 to 166.7
+``IRQ_ENABLE``                                                                                                          (7 to 8)
 code word                     written to the code RAM at edge 8, and the   edge 11 to 14        166.7 to 187.5      166.7 to 187.5
                               fetch restarts at edge 6, each up to three                        (8 to 9)            (8 to 9)
                               edges later while the correlator reads
@@ -660,14 +678,17 @@ Read                          Value returned                               Ackno
 register                      sampled between edges 5 and 6                edge 6                     104.2 (5)           104.2 (5)
 code window                   read from the code RAM in a cycle that the   edge 11 to 14              145.8 to 166.7      145.8 to 166.7
                               correlator leaves free                                                  (7 to 8)            (7 to 8)
-weight window                 read from the shadow RAM in the cycle the    edge 9, later while the    from 125.0 (6)      from 125.0 (6)
-                              request arrives, or after the engine's       engine holds the shadow
-                              access
+weight window                 read from the shadow RAM in the cycle the    edge 9, or by edge 30      from 125.0 (6)      from 125.0 (6)
+                              request arrives, or after the engine's       while the engine holds
+                              access                                       the shadow
 ============================  ===========================================  =========================  ==================  ==================
 
 The weight window read issues to the RAM in the cycle in which its request
 arrives, unless the engine is using the shadow RAM, and is returned from the
-RAM's capture register. In the ``workload`` and ``sweep`` runs the weight
+RAM's capture register. Outside an initialization the engine holds the
+shadow RAM for at most 21 cycles in a row (the writes of the w update or of
+the copy), so the read is acknowledged by edge 30. During an initialization
+the read waits for the initialization's weight writes. In the ``workload`` and ``sweep`` runs the weight
 reads were acknowledged at edges 9 to 29 at 160 MHz and 9 to 30 at 144 MHz,
 and took 6 to 12 and 6 to 13 ``fabric_clk`` cycles (``make
 bridge-response`` at commit 47ead56).
@@ -742,8 +763,9 @@ snapshot sample            sample 24 (4\ *k* + *l*) for update *k* of link     `
                            swap ends                                           copy after the swap"
 ``CYCLE``                  one count at each edge, holding *n* - 8 to *n* + 2  ``registers``, ``workload``
                            after edge *n* counted from the core reset
-first sample after reset   accepted at edge 10 after the core reset            ``overrun``, "samples during a
-                                                                               core reset"
+first sample after reset   ignored at edges 0 and 1 after the core reset and   ``overrun``, "samples during a
+                           accepted from edge 2 (Sample input and tap line);   core reset"
+                           the bench's comes at edge 10
 ``mbist_done``             high 20,480 to 21,000 edges after the core reset    ``mbist``
 slave in a fabric reset    ``hreadyout`` high, ``hresp`` OKAY and ``irq`` low  every run
                            at once when ``fabric_rst_n`` falls

@@ -10,7 +10,7 @@ if {$mode ne "shift" && $core_period != $func_core_period} {
 
 # Clocks. In shift, fabric_clk rises fabric_rise after core_clk, in the
 # order that the integration notes ask of the tester (section Timing in
-# shift); in the other modes both waveforms start at 0.
+# shift and mbist); in the other modes both waveforms start at 0.
 set hold_uncertainty 0.05
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 if {$mode eq "shift"} {
@@ -122,8 +122,8 @@ set_input_delay {*}$fabric_outside 0.0 [get_ports fabric_rst_n]
 # Asynchronous reset inputs. In func and mbist assertion is asynchronous and
 # release passes a two-stage synchronizer; in shift test_mode bypasses the
 # synchronizers, and the tester holds both resets released through shift and
-# capture (integration notes, Timing in shift). So each port is bounded to
-# one period of its own clock and has no hold check.
+# capture (integration notes, section Timing in shift and mbist). So each
+# port is bounded to one period of its own clock and has no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fabric_rst_n]
@@ -142,10 +142,10 @@ if {$mode eq "shift"} {
     set_clock_uncertainty -hold [expr {$hold_uncertainty + $order_window}] -from [get_clocks $from] -to [get_clocks $to]
   }
 } else {
-  # In func and mbist every path between the clocks ends in a synchronizer
-  # or in a word that is held until a synchronized toggle reports it, so
-  # each direction is bounded to one core period, the shorter one, and has
-  # no hold check.
+  # In func, mbist and the layout mode every path between the clocks ends
+  # in a synchronizer or in a word that is held until a synchronized toggle
+  # reports it, so each direction is bounded to one core period, the
+  # shorter one, and has no hold check.
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]

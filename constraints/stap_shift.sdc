@@ -7,7 +7,7 @@ set core_setup_uncertainty 1.2
 set fabric_setup_uncertainty 1.2
 
 # The tester raises fabric_clk half a period after core_clk, to within 2 ns
-# either way (integration notes, Timing in shift)
+# either way (integration notes, section Timing in shift and mbist)
 set fabric_rise 20.0
 set order_window 2.0
 

@@ -52,7 +52,8 @@ module scan_tb;
   endfunction
 
   // One shift or capture cycle of 40 ns, with the clocks in the order that
-  // the integration notes ask of the tester (section Timing in shift):
+  // the integration notes ask of the tester (section Timing in shift and
+  // mbist):
   // fabric_clk rises 20 ns after core_clk, as its complement. Inputs change
   // and outputs are sampled 5 ns after fabric_clk rises, 15 ns before
   // core_clk rises, so a capture cycle (scan_en low) spans a core_clk rise

@@ -46,10 +46,38 @@ set round_db $build_dir/eco_round.odb
 # antennas and the slew and load limits on the extracted wires. Setup keeps
 # the margin that sign-off's heavier wires take, and each round aims past it,
 # since the rerouted wires come out a little longer than their estimates.
-# The rounds stop at the first one that gains nothing, and its changes are
-# dropped, because each round reroutes nets.
+# The stage's result is the best database measured with no antenna and no
+# slew or load violation: the routed one, or a round that gained slack on
+# it without losing any elsewhere. A round that gains slack but leaves a few
+# limit violations on its rerouted wires is not kept, but the next round
+# starts from it, because that round repairs the limits first. The rounds
+# stop at the first one that makes no progress on the round before it.
+proc meets_all {figures} {
+  lassign $figures setup hold antennas limits
+  return [expr {$setup >= $::setup_margin && $hold >= 0 && $antennas == 0 && $limits == 0}]
+}
+proc better_than {figures kept} {
+  lassign $figures setup hold antennas limits
+  lassign $kept kept_setup kept_hold
+  if {$antennas > 0 || $limits > 0} {
+    return 0
+  }
+  set gained [expr {($kept_setup < $::setup_margin && $setup > $kept_setup + 0.001) ||
+                    ($kept_hold < 0 && $hold > $kept_hold + 0.001)}]
+  set worse [expr {($setup < min($kept_setup, $::setup_margin) - 0.001) || ($hold < min($kept_hold, 0) - 0.001)}]
+  return [expr {$gained && !$worse}]
+}
+proc progress_on {figures previous} {
+  lassign $figures setup hold antennas limits
+  lassign $previous previous_setup previous_hold previous_antennas previous_limits
+  return [expr {($previous_setup < $::setup_margin && $setup > $previous_setup + 0.001) ||
+                ($previous_hold < 0 && $hold > $previous_hold + 0.001) ||
+                $antennas < $previous_antennas || $limits < $previous_limits}]
+}
+
 set kept {}
-set dropped 0
+set previous {}
+set last_kept 1
 for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   extract_parasitics -for_timing
   set setup [worst_of -max]
@@ -60,23 +88,25 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   puts [format "ECO round %d found setup %.3f, hold %.3f, %d antenna violations, %d slew and load violations" \
     $round $setup $hold $antennas $limits]
 
-  # Keep the last round only if it gained slack or removed a violation
-  if {$kept ne {}} {
-    lassign $kept kept_setup kept_hold kept_antennas kept_limits
-    set gained [expr {($kept_setup < $setup_margin && $setup > $kept_setup + 0.001) ||
-                      ($kept_hold < 0 && $hold > $kept_hold + 0.001) ||
-                      $antennas < $kept_antennas || $limits < $kept_limits}]
-    set worse [expr {($setup < min($kept_setup, $setup_margin) - 0.001) || ($hold < min($kept_hold, 0) - 0.001) ||
-                     $antennas > $kept_antennas || $limits > $kept_limits}]
-    if {!$gained || $worse} {
-      puts [format "ECO round %d gained nothing or lost ground, so its changes are dropped" [expr {$round - 1}]]
-      set dropped 1
+  if {$previous eq {}} {
+    # The routed database, already written as the stage's result
+    set kept $found
+  } else {
+    set last_kept [better_than $found $kept]
+    if {$last_kept} {
+      file copy -force $round_db $build_dir/eco.odb
+      set kept $found
+      puts [format "ECO round %d is kept" [expr {$round - 1}]]
+    } else {
+      puts [format "ECO round %d is not kept" [expr {$round - 1}]]
+    }
+    if {![progress_on $found $previous]} {
+      puts [format "ECO round %d made no progress, so the rounds stop" [expr {$round - 1}]]
       break
     }
-    file copy -force $round_db $build_dir/eco.odb
   }
-  set kept $found
-  if {$setup >= $setup_margin && $hold >= 0 && $antennas == 0 && $limits == 0} break
+  set previous $found
+  if {[meets_all $found]} break
   if {$round > $eco_rounds} break
 
   # Repair on the extracted wires, with the fill cells out of the way. The
@@ -154,10 +184,11 @@ if {$round == 1} {
   puts "ECO: nothing to repair"
 }
 
-# Report the slack of the database that stands
+# Report the slack of the database that stands, when it is the one in
+# memory
 lassign $kept kept_setup kept_hold kept_antennas kept_limits
 puts [format "ECO result: setup %.3f, hold %.3f, %d antenna violations, %d slew and load violations" \
   $kept_setup $kept_hold $kept_antennas $kept_limits]
-if {!$dropped} {
+if {$last_kept} {
   report_slack eco
 }

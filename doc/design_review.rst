@@ -707,3 +707,48 @@ at ordinary samples only known to lie in 33 to 56" at 22.0 ns). It passes
 from 23.0 to 26.95 ns apart from 26.35 to 26.65 ns, and fails from 27.0 ns. The scan
 steps by 0.5 ns below the last 1 ns before its first fail, so it can miss a
 narrower failing stretch there.
+
+Scan capture order
+------------------
+
+Release 1.5's constraints were reviewed against the requirements' rule that
+every timing exception has a reason that holds, mode by mode. SC-1 was found
+so, after the release run, and is fixed in the constraints and the
+integration notes; the layout does not change for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SC-1
+     - The hold exception between ``core_clk`` and ``fabric_clk`` was
+       sourced in every mode, with the reason that each crossing ends in a
+       synchronizer or in a word held under a synchronized toggle. In a
+       scan capture (``test_mode`` 1, ``scan_en`` 0) every register holds
+       what the scan load put there, so nothing is held for the other
+       side. The integration notes let a tester pulse both clock ports on
+       one edge, and the ``core_clk`` tree reaches its registers 0.6 to
+       1.3 ns after the ``fabric_clk`` tree, so the core side's transfer
+       registers and synchronizer first stages could capture the fabric
+       registers' new values where ATPG expects the old ones. No check in
+       any mode timed those paths for hold.
+     - serious
+     - In ``shift`` the tester raises ``fabric_clk`` 20 ns after
+       ``core_clk``, to within 2 ns, in shift and capture alike, and
+       changes ``scan_en`` after a ``fabric_clk`` rise, so a capture clocks
+       the core registers first. The shift constraints define that order
+       and time the paths between the clocks for setup and hold, with no
+       exception. ``func`` and ``mbist`` keep their bound and reason, and
+       the crossing declarations and the reset constraints give each mode
+       a reason that holds in it. The scan simulation pulses the clocks in
+       the same order.
+     - Sign-off timing of ``shift`` at every corner; ``make
+       check-shift-order``, which also times the finished layout with both
+       clocks on one edge (``tests/cases/shift_one_edge.sdc``) and must
+       find hold misses from ``fabric_clk`` to ``core_clk``; ``make
+       check-scan``

@@ -166,16 +166,18 @@ edge belong to the AHB port.
 Clocks
 ------
 
-==============  ======================  ===========
+==============  ======================  ======================================
 Clock           ``func`` and ``mbist``  ``shift``
-==============  ======================  ===========
+==============  ======================  ======================================
 ``core_clk``    6.25 ns (160 MHz)       40 ns
-``fabric_clk``  20.833 ns (48 MHz)      40 ns
-==============  ======================  ===========
+``fabric_clk``  20.833 ns (48 MHz)      40 ns, rising 20 ns after ``core_clk``
+==============  ======================  ======================================
 
-The clocks are asynchronous to each other. Every path between them ends in
-a synchronizer or in a word held under a synchronized toggle, and the
-block bounds each direction to one core period.
+In ``func`` and ``mbist`` the clocks are asynchronous to each other. Every
+path between them ends in a synchronizer or in a word held under a
+synchronized toggle, and the block bounds each direction to one core
+period. In ``shift`` they keep a fixed order (section Timing in shift and
+mbist).
 
 The block takes a sample every 48 ``core_clk`` cycles, 3.33 Msample/s at
 160 MHz. It also runs in the chip's 144 MHz grade, with ``core_clk`` at
@@ -204,6 +206,8 @@ estimates and take exact ones from ``stap.v`` with the SPEF.
 =======  ==============  ================  ================  ================
 Release  Clock           slow (ns)         typical (ns)      fast (ns)
 =======  ==============  ================  ================  ================
+1.5.1    ``core_clk``    1.396             0.920             0.646
+1.5.1    ``fabric_clk``  0.329             0.211             0.147
 1.5      ``core_clk``    1.603             1.052             0.732
 1.5      ``fabric_clk``  0.330             0.212             0.148
 1.4      ``core_clk``    1.469             0.949             0.657
@@ -243,7 +247,8 @@ Ports                                          Clock           Direction        
 ``hrdata``, ``hreadyout``, ``hresp``, ``irq``  ``fabric_clk``  output                  10
 ``mbist_done``, ``mbist_fail``                 ``core_clk``    output                  3.125
 ``test_mode``, ``mbist_mode``                  ``core_clk``    input                   10, static
-``scan_en``                                    both            input                   10 in ``shift``, else held low
+``scan_en``                                    both            input                   10 in ``shift``, else held low;
+                                                                                       see Timing in shift and mbist
 ``scan_in[6:0]``, ``scan_out[6:0]``            ``core_clk``    input, output           10 in ``shift``, else 1.5625
 ``scan_in[7]``, ``scan_out[7]``                ``fabric_clk``  input, output           10 in ``shift``, else 1.5625
 ``core_rst_n``, ``fabric_rst_n``               own clock       input                   asynchronous
@@ -325,6 +330,15 @@ line a chain with its clock and its flops from ``scan_in`` on. Repair may
 leave inverters on some links, so trace each chain in ``stap.v`` before you
 compute expected values.
 
+A capture cycle (``scan_en`` low) spans one ``core_clk`` rise and the
+``fabric_clk`` rise 20 ns after it (section Timing in shift and mbist).
+The ``core_clk`` registers capture first, from the ``fabric_clk``
+registers' loaded values. The ``fabric_clk`` registers capture second, and
+those that read ``core_clk`` registers (``hrdata`` and the first stages of
+the acknowledge, core-ready and interrupt synchronizers) take the values
+that those registers captured 20 ns earlier. Give your pattern generator
+this order of the clocks.
+
 In ``test_mode`` the reset synchronizers are bypassed, so both resets act
 on the registers directly, and every RAM is disabled. The clock gates pass
 the clock while ``scan_en`` is high. In capture, the gates of the RAM
@@ -348,12 +362,27 @@ the chip flat with ``stap.v`` and the corner's SPEF under the mode's SDC,
 or keep the chip's side within the budgets of the mode's SDC, which the
 block meets.
 
-In ``shift``, run both clocks at 40 ns or slower, because the block is
-timed at 25 MHz in this mode, capture included. Give ``scan_in``,
-``scan_en`` and ``scan_out`` their 10 ns budgets, hold ``test_mode`` at 1
-and ``mbist_mode`` at 0 as constants, and drive chain 7 from
-``fabric_clk``. ``scan_en`` is buffered inside the block, so the chip
-drives a single input.
+In ``shift``, run both clocks at 40 ns, with ``fabric_clk`` rising 20 ns
+after ``core_clk`` (within 2 ns either way), that is as the complement of
+``core_clk``, in every shift and capture cycle. The block is timed at
+25 MHz in this order, capture included, with setup and hold on the paths
+between the clocks. It is not timed for both clocks on one edge: the
+``core_clk`` tree reaches its registers 0.5 to 1.1 ns after the
+``fabric_clk`` tree (fast and slow corners of release 1.5.1, section
+Clocks), so a capture on one edge can let the
+core side's transfer registers and synchronizer stages take the fabric
+registers' new values, and their hold then fails (``make
+check-shift-order``).
+
+Change ``scan_en`` and ``scan_in[7]`` within 10 ns after a ``fabric_clk``
+rise, and ``scan_in[6:0]`` within 10 ns after a ``core_clk`` rise.
+``scan_out[7]`` follows ``fabric_clk`` and ``scan_out[6:0]`` follow
+``core_clk``, each with its 10 ns budget. Hold ``test_mode`` at 1 and
+``mbist_mode`` at 0 as constants, and hold both resets released (high)
+through shift and capture: in ``test_mode`` they reach the registers
+without their synchronizers, and the block times them only as bounded
+inputs. ``scan_en`` is buffered inside the block, so the chip drives a
+single input.
 
 In ``mbist``, ``core_clk`` runs at 160 MHz, as in ``func``. Hold
 ``mbist_mode`` at 1 and ``test_mode`` and ``scan_en`` at 0 as constants.

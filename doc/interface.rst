@@ -11,7 +11,9 @@ Release 1.2 added the overrun interrupt (bit 8 of ``IRQ_STATUS`` and
 registers and behaviour at the ports, counted in core clock cycles, and
 release 1.5 ends most AHB transfers one or two ``fabric_clk`` cycles sooner
 (section AHB transfers). Firmware written for release 1.2 runs unchanged on
-release 1.5. Releases 1.4 and 1.5 also run in the 144 MHz grade, and where
+release 1.5. Release 1.5.1 is release 1.5 in a new layout, with a fixed
+order of the two clocks in scan test (*Integration notes*, section Timing
+in shift and mbist), and nothing at these ports and registers differs. Releases 1.4 and 1.5 also run in the 144 MHz grade, and where
 a delay in nanoseconds depends on the grade, this text gives both.
 
 Ports

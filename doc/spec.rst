@@ -23,7 +23,10 @@ shortens the return half of the AHB bridge's round trip, so that firmware on
 the 48 MHz fabric clock keeps pace with the faster core (section Write
 responses). Release 1.5 has release 1.3's function, ports and registers and
 keeps every edge of section Bench-visible edges, and it still runs in the
-144 MHz grade (6.944 ns). Every figure in cycles holds in both grades. Where a figure in nanoseconds or the sample rate differs,
+144 MHz grade (6.944 ns). Release 1.5.1 is release 1.5 in a new layout,
+with the order of the clocks in scan test that section Clocks, resets and
+modes gives; everything said here of release 1.5 holds for it. Every figure
+in cycles holds in both grades. Where a figure in nanoseconds or the sample rate differs,
 the text gives both.
 
 Release 1.2 added an overrun interrupt (bit 8 of ``IRQ_STATUS`` and
@@ -542,12 +545,16 @@ Name                Value
 ==================  ===================================================================
 ``core_clk``        6.25 ns (160 MHz) in ``func`` and ``mbist``, 40 ns in ``shift``
                     (6.944 ns in ``func`` and ``mbist`` of the 144 MHz grade)
-``fabric_clk``      20.833 ns (48 MHz) in ``func`` and ``mbist``, 40 ns in ``shift``
+``fabric_clk``      20.833 ns (48 MHz) in ``func`` and ``mbist``, 40 ns in ``shift``,
+                    rising 20 ns after ``core_clk``
 ``core_rst_n``      active low, asserted asynchronously, released by two flip-flops
 ``fabric_rst_n``    as ``core_rst_n``, in the fabric domain
 ==================  ===================================================================
 
-The clocks are asynchronous to each other. ``test_mode`` and ``mbist_mode``
+In ``func`` and ``mbist`` the clocks are asynchronous to each other. In
+``shift`` the tester keeps their order, so that a capture clocks the
+``core_clk`` registers first and the ``fabric_clk`` registers 20 ns later
+(section Scan test of the *Integration notes*). ``test_mode`` and ``mbist_mode``
 are static and change only while both resets are asserted. ``scan_en``
 switches between shift and capture and is timed.
 

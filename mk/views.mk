@@ -3,7 +3,7 @@
 VIEWS_DIR := $(BUILD)/views
 FINAL_DEF := $(BUILD)/final/stap.def
 LIBERTY_MODELS := $(foreach corner,slow typical fast,$(VIEWS_DIR)/stap_$(corner).lib)
-LIBERTY_RELEASE ?= 1.5
+LIBERTY_RELEASE ?= 1.5.1
 
 # The table is committed from the release layout, named by its commit
 SPARES_IR ?= doc/spares_ir.rst

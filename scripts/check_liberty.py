@@ -23,7 +23,7 @@ PORT_CLOCKS = [
 ]
 RELEASE_ARCS = ("setup_rising", "recovery_rising")
 LATENCY_TOLERANCE_NS = 0.005
-LATENCY_ROW = re.compile(r"^(?:(\d+\.\d+)\s+)?``(\w+)``\s+(\d+\.\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)\s*$")
+LATENCY_ROW = re.compile(r"^(?:(\d+(?:\.\d+)+)\s+)?``(\w+)``\s+(\d+\.\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)\s*$")
 CORNERS = ("slow", "typical", "fast")
 
 TOKEN = re.compile(r'\s*(?:/\*.*?\*/|\\\n|("(?:[^"\\]|\\.)*")|([{}();:,])|([^\s{}();:,"\\]+))', re.S)

@@ -17,15 +17,25 @@ read_db $build_dir/final/stap.odb
 set ::clock_tree_built 1
 
 # Give each mode a scene of its own, so that its case analysis holds. A
-# mode without one is timed with another mode's constants.
-foreach mode $modes {
-  read_sdc -mode $mode constraints/stap_$mode.sdc
-  define_scene ${mode}_$corner -mode $mode -liberty $libs
-  set_mode $mode
-  set_propagated_clock [all_clocks]
+# mode without one is timed with another mode's constants. With several
+# scenes loaded, a pin's arrival and slew are the latest and earliest over
+# all of them, and in shift fabric_clk rises 20 ns after core_clk. So the
+# register arrivals are read first, with only the modes in which both
+# clocks rise at 0, and shift is loaded after them for the slews.
+proc load_modes {names} {
+  global corner libs
+  foreach mode $names {
+    read_sdc -mode $mode constraints/stap_$mode.sdc
+    define_scene ${mode}_$corner -mode $mode -liberty $libs
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_extraction_rules_file $::rc_rules
+  extract_parasitics -for_timing
 }
-set_extraction_rules_file $rc_rules
-extract_parasitics -for_timing
+set arrival_modes [lsearch -all -inline -not -exact $modes shift]
+set later_modes [lsearch -all -inline -exact $modes shift]
+load_modes $arrival_modes
 
 # Collect the pins of the clock nets: tree cells, gates and clock pins
 set block [ord::get_db_block]
@@ -37,8 +47,53 @@ foreach net [$block getNets] {
   }
 }
 
-# Write, for each clock, its registers' insertion delay and skew, taken
-# midway between early and late arrival, and the largest slew in each mode
+# A register behind a gate that func mode holds closed (the BIST banks)
+# takes its arrival from the first mode that opens the gate
+proc arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]
+      || abs($late) > 1e6 || abs($early) > 1e6} {
+    return ""
+  }
+  return [expr {($late + $early) / 2}]
+}
+
+# The RAMs' clock pins lead their capture registers by design, so the skew
+# is that of the registers alone
+set clock_lines {}
+foreach clock {core_clk fabric_clk} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} continue
+    lappend pins $pin
+  }
+  set arrivals {}
+  set missing $pins
+  foreach mode $arrival_modes {
+    set_mode $mode
+    set left {}
+    foreach pin $missing {
+      set value [arrival $pin]
+      if {$value eq ""} {
+        lappend left $pin
+      } else {
+        lappend arrivals $value
+      }
+    }
+    set missing $left
+  }
+  set arrivals [lsort -real $arrivals]
+  set first [lindex $arrivals 0]
+  set last [lindex $arrivals end]
+  lappend clock_lines [format "CLOCK %s %s registers %d insertion %.4f %.4f skew %.4f" \
+    $corner $clock [llength $arrivals] $first $last [expr {$last - $first}]]
+  lappend clock_lines [format "UNCLOCKED %s %s %d" $corner $clock [llength $missing]]
+}
+# Then the largest slew in each mode, with every mode loaded, and the
+# figures of each clock: its registers' insertion delay and skew, taken
+# midway between early and late arrival
+load_modes $later_modes
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set channel [open $report_dir/clocks_$corner.txt w]
@@ -62,48 +117,10 @@ foreach mode $modes {
   puts $channel [format "SLEW %s %s %.4f" $corner $mode $worst_slew]
   puts $channel [format "STOPPED %s %s %d" $corner $mode $stopped]
 }
-# A register behind a gate that func mode holds closed (the BIST banks)
-# takes its arrival from the first mode that opens the gate
-proc arrival {pin} {
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  if {![string is double -strict $late] || ![string is double -strict $early]
-      || abs($late) > 1e6 || abs($early) > 1e6} {
-    return ""
-  }
-  return [expr {($late + $early) / 2}]
+foreach line $clock_lines {
+  puts $channel $line
 }
 
-# The RAMs' clock pins lead their capture registers by design, so the skew
-# is that of the registers alone
-foreach clock {core_clk fabric_clk} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} continue
-    lappend pins $pin
-  }
-  set arrivals {}
-  set missing $pins
-  foreach mode $modes {
-    set_mode $mode
-    set left {}
-    foreach pin $missing {
-      set value [arrival $pin]
-      if {$value eq ""} {
-        lappend left $pin
-      } else {
-        lappend arrivals $value
-      }
-    }
-    set missing $left
-  }
-  set arrivals [lsort -real $arrivals]
-  set first [lindex $arrivals 0]
-  set last [lindex $arrivals end]
-  puts $channel [format "CLOCK %s %s registers %d insertion %.4f %.4f skew %.4f" \
-    $corner $clock [llength $arrivals] $first $last [expr {$last - $first}]]
-  puts $channel [format "UNCLOCKED %s %s %d" $corner $clock [llength $missing]]
-}
 set_mode [lindex $modes 0]
 close $channel
 puts "Wrote $report_dir/clocks_$corner.txt"

@@ -25,16 +25,18 @@ Keep-out  (1,977.5, 1,186.5) to (2,373, 1,582)    395.5 x 395.5
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of release 1.5 into
+``make views`` writes the hand-off views of release 1.5.1 into
 ``build/stap/views``. It reads the final database and runs the layout tool
 once for the netlists, the abstract and the constraints, and once for each
 corner. The GDS comes from ``make gds``, which merges the kit's cell and RAM
 layouts into the final DEF and adds density fill, and the hand-off folder
-holds it beside the other views. The views of release 1.5 were built in its
-release run, from a clean checkout of commit 7a454c6, and they time the
-block with ``core_clk`` at 6.25 ns. Release 1.5's outline is 3 x 2 um
-smaller than release 1.4's, and its pins and supply taps moved with it, so
-the chip's floorplan must take the new LEF abstract.
+holds it beside the other views. The views of release 1.5.1 were built in
+its release run, from a clean checkout of commit 6c3614a, and they time the
+block with ``core_clk`` at 6.25 ns. Release 1.5.1 is release 1.5's RTL in a
+new layout, whose ``shift`` constraints time the order of the clocks that
+section Timing in shift and mbist asks for. Its outline, pins and supply
+taps are release 1.5's, which is 3 x 2 um smaller than release 1.4, so a
+chip floorplan made for release 1.4 must take the new LEF abstract.
 
 =======================  ============================================  ==========================================================
 File                     Contents                                      What you do with it
@@ -127,8 +129,8 @@ the chip's grid down to the taps adds to it. TopMetal2's global density
 rule (TM2.c, 25%) is left to the chip, whose straps must meet it over the
 block's area too.
 
-The figures below come from the sign-off of release 1.5 (a clean-checkout
-``make signoff`` at commit 7a454c6), with ``core_clk`` at 160 MHz and
+The figures below come from the sign-off of release 1.5.1 (a clean-checkout
+``make signoff`` at commit 6c3614a), with ``core_clk`` at 160 MHz and
 ``fabric_clk`` at 48 MHz. Power is an estimate, because sign-off computes
 it at the typical corner only, from the activity of the bench's workload.
 ``doc/spares_ir.rst`` gives the places of the worst drops.
@@ -136,15 +138,15 @@ it at the typical corner only, from the activity of the bench's workload.
 =======================================  ==================================
 Figure                                   Value
 =======================================  ==================================
-Power at the workload (estimate)         61.29 mW, about 51 mA at 1.2 V
-Power in memory BIST (estimate)          52.32 mW
-Static drop at the workload              0.48% on ``VDD``, 0.71% on ``VSS``
-Static drop at 1.25 times the workload   0.59% on ``VDD``, 0.88% on ``VSS``
-Static drop in memory BIST               0.29% on ``VDD``, 0.42% on ``VSS``
+Power at the workload (estimate)         61.41 mW, about 51 mA at 1.2 V
+Power in memory BIST (estimate)          52.76 mW
+Static drop at the workload              0.46% on ``VDD``, 0.74% on ``VSS``
+Static drop at 1.25 times the workload   0.58% on ``VDD``, 0.92% on ``VSS``
+Static drop in memory BIST               0.32% on ``VDD``, 0.55% on ``VSS``
 =======================================  ==================================
 
-Release 1.4 drew 58.59 mW at the workload with ``fabric_clk`` at
-20.75 ns, and release 1.3 54.95 mW at 144 MHz. The rise of 2.70 mW at 160 MHz
+Release 1.5 drew 61.29 mW, release 1.4 58.59 mW at the workload with
+``fabric_clk`` at 20.75 ns, and release 1.3 54.95 mW at 144 MHz. The rise of 2.70 mW at 160 MHz
 was not broken down by group.
 
 Keep-out
@@ -222,8 +224,8 @@ Release  Clock           slow (ns)         typical (ns)      fast (ns)
 
 Release 1.4 has clock trees of its own, with a tree below each of its 240
 clock gates, and each RAM's clock pins lead its read capture registers by
-about 0.5 ns at the slow corner. Release 1.5 is a new layout of the same
-scheme. Use each release's figures with its own views.
+about 0.5 ns at the slow corner. Releases 1.5 and 1.5.1 are new layouts
+of the same scheme. Use each release's figures with its own views.
 
 Port budgets
 ------------
@@ -315,7 +317,7 @@ Scan test
 
 The block has full scan on ``sg13g2_sdfrbpq_1`` flip-flops in eight chains,
 ``scan_in[i]`` to ``scan_out[i]``. The lengths below come from the scan
-stitch of the release 1.5 run. Every flip-flop of the block, the overrun
+stitch of the release 1.5.1 run. Every flip-flop of the block, the overrun
 interrupt's two among them, is on a chain.
 
 ==========  ==============  ==============

@@ -53,6 +53,9 @@ Run                        Stage         WNS     TNS     Hold    Overflow  DRC  
 `release_1_5`_ (first)     sign-off      -0.065  -0.206  0.062   59        0    2,497,710
 `release_1_5`_             final         0.204   0.000   0.061   175       0    2,483,139
 `release_1_5`_             sign-off      0.107   0.000   0.069   175       0    2,483,139
+`release_1_5_1`_ (first)   final         -0.061  -0.086  0.044   94        --   --
+`release_1_5_1`_           final         0.096   0.000   0.061   94        0    2,489,310
+`release_1_5_1`_           sign-off      0.122   0.000   0.071   94        0    2,489,310
 =========================  ============  ======  ======  ======  ========  ===  ===========
 
 The hold figure of ``place_first`` is at the slow corner with ideal clocks,
@@ -63,7 +66,9 @@ sign-off's timing check alone. The ``bridge_response`` row is a record of
 RTL simulations and has no layout figures. The first ``release_1_5`` rows
 are the build of the release 1.5 netlist in the project's checkout with the
 limit repair fixed and 20% of the slew and load limits in hand; the others
-are the release run.
+are the release run. The first ``release_1_5_1`` row is the build of the
+changed shift constraints in the project's checkout before the routed
+repair was mended; the others are its release run.
 
 .. _place_first: place_first.rst
 .. _cts_distance: cts_distance.rst
@@ -89,11 +94,15 @@ are the release run.
 .. _power_breakdown: power_breakdown.rst
 .. _bridge_response: bridge_response.rst
 .. _release_1_5: release_1_5.rst
+.. _release_1_5_1: release_1_5_1.rst
 .. _speed_retime: speed_retime.rst
 .. _speed_grade: speed_grade.rst
 .. _release_1_4: release_1_4.rst
 
-The last whole sign-off run, that of release 1.4, is recorded in
+The last whole sign-off run, that of release 1.5.1, is recorded in
+`release_1_5_1 <release_1_5_1.rst>`_, with the capture order's check on
+release 1.5's layout and on its own; release 1.5's is in
+`release_1_5 <release_1_5.rst>`_ and release 1.4's in
 `release_1_4 <release_1_4.rst>`_, its re-timing and closure in
 `speed_retime <speed_retime.rst>`_ and `speed_grade <speed_grade.rst>`_.
 Release 1.3's is in `release_1_3 <release_1_3.rst>`_, the power breakdown before it in

@@ -9,19 +9,19 @@ stap,bench_latency_spread_cycles,0
 stap,bench_sample_period_cycles,48
 stap,bench_stream_end_ns,352335
 stap,bench_stream_start_ns,237434
-stap,cell_area_um2,1.43105e+06
+stap,cell_area_um2,1.43722e+06
 stap,core_area_um2,3.73384e+06
 stap,die_area_um2,3.75409e+06
-stap,excepted_endpoints,34430
+stap,excepted_endpoints,10036
 stap,exceptions,16
-stap,hold_slack_ns,0.068651
+stap,hold_slack_ns,0.070783
 stap,max_delays_ns,67.083
 stap,period_ns,6.25
-stap,power_mw,61.2855
-stap,setup_slack_ns,0.106573
+stap,power_mw,61.4079
+stap,setup_slack_ns,0.12185
 stap,synth_cells,56984
 stap,timed_endpoints,99244
-stap,wire_length_um,5.05787e+06
+stap,wire_length_um,5.07176e+06
 stap_eco,bench_adapt_interval_cycles,4608
 stap_eco,bench_adapt_latency_cycles,1008
 stap_eco,bench_bist_end_ns,142543

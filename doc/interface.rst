@@ -127,6 +127,9 @@ Address            Contents
 0x2000 to 0x21FF   shadow weight RAM, read only
 =================  ==========================================
 
+Bits outside the fields of the global and link registers read 0, and writes
+to them are ignored.
+
 Global registers
 ~~~~~~~~~~~~~~~~
 
@@ -145,8 +148,6 @@ Offset  Name                Type  Reset        Fields
 0x024   ``CYCLE``           RO    0            free-running core cycle counter
 0x028   ``MBIST_STATUS``    RO    0            0 done, 1 fail, 31..16 fail for RAM 0 to 15
 ======  ==================  ====  ===========  ==============================================
-
-Bits outside the fields read 0, and writes to them are ignored.
 
 Bit 8 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` is the overrun interrupt of
 releases 1.2 to 1.5. Release 1.1 reads it as 0 and ignores writes to it.

@@ -54,8 +54,9 @@ adaptation interval    4,608      cycles between two updates of one link
 Only ``LANES = 2`` keeps up with a sample every 48 cycles. With
 ``LANES = 1`` the lanes read the 42 words twice, at edges 1 to 84, the take
 is at edge 92 for every link and weight set, the swap comes at the 11th
-sample after the snapshot sample (1,056 cycles), and the snapshot of update
-*k* of link *l* is sample 12 (4\ *k* + *l*).
+sample after the snapshot sample (1,056 cycles), the snapshot of update
+*k* of link *l* is sample 12 (4\ *k* + *l*), and a clamp of link 0 or 1 sets
+``bf_sat`` at edge 50, one of link 2 or 3 at edge 92.
 
 Data flow
 ---------
@@ -138,8 +139,9 @@ For each link *l* and every accepted sample, the beamformer computes::
     acc_l = sum over k of conj(w_lk) * x_k           (exact)
     y_l   = sat16(acc_l >>> 8)                       (I and Q each)
 
-A clamp sets the sticky ``bf_sat`` bit, at the take of the sample whose
-beam clamps. The weights are those of the active weight RAM at the time of
+With ``LANES = 2`` a clamp sets the sticky ``bf_sat`` bit at edge 50 of the
+sample whose beam clamps, which is its take (``LANES = 1``: see Block
+parameters). The weights are those of the active weight RAM at the time of
 the sample (see Weight RAMs below). While the start-up initialization runs
 (``STATUS.init_done = 0``) the lanes read no weights, and a sample whose
 edge 1 is at or before the edge at which ``init_done`` sets has every

@@ -658,8 +658,8 @@ Write                         Takes effect                                 Ackno
 ``CODE_LENGTH``               edge 5 in the register file, and in use      edge 6               125.0 (6)           125.0 (6)
                               with the chips of the fetch that it
                               restarts, by edge 23 at the latest
-``IRQ_STATUS``,               edge 5, the level register at edge 6         edge 10              145.8 (7)           145.8 to 166.7
-``IRQ_ENABLE``                                                                                                          (7 to 8)
+``IRQ_STATUS``,               edge 5, the level register at edge 6         edge 10              145.8 to 166.7      145.8 to 166.7
+``IRQ_ENABLE``                                                                                  (7 to 8)            (7 to 8)
 code word                     written to the code RAM at edge 8, and the   edge 11 to 14        166.7 to 187.5      166.7 to 187.5
                               fetch restarts at edge 6, each up to three                        (8 to 9)            (8 to 9)
                               edges later while the correlator reads
